@@ -53,3 +53,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and chains are stitched after placement; the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "rsd_row_solver"
+text = ["default: begin"]
+reason = "the solver state resets to STATE_IDLE and is only ever assigned one of its five named states, so the three unused codes of its three bits never occur"
+
+[[coverage.exclude]]
+module = "rsd_row_chien"
+text = ["(list_total > 4'(LIST)) ? 3'(LIST)"]
+reason = "a key's Lambda has a nonzero Lambda_0 and at most six higher coefficients, so a row has at most six roots among its 160 distinct positions and the root count never exceeds LIST"

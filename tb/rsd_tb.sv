@@ -472,7 +472,8 @@ module rsd_tb;
     end
 
     // Allow three edges for the reset to reach the outputs, then hold them low through the stretch
-    quiet = checks_on && (rst_n ? (edges_since_rise >= 2 && edges_since_rise <= STRETCH_CYCLES)
+    // Test mode bypasses the synchronizer and the stretch, so the reset ends with rst_n there.
+    quiet = checks_on && (rst_n ? (!test_mode && edges_since_rise >= 2 && edges_since_rise <= STRETCH_CYCLES)
                                 : reset_low_edges >= 4);
     if (quiet) begin
       if (in_ready || out_valid || rr_req)
@@ -926,15 +927,19 @@ module rsd_tb;
   task automatic run_framing();
     bit complete;
     load_case(0, "light");
+    load_case(1, "workload");
     input_gap_percent = 1;
     start_run();
 
-    // Cut SDSs after 700, 1 and 1279 words, each by the next first word
+    // Cut SDSs after 700, 1, 1279 and 400 words, each by the next first word
+    // Row 7 of the first workload SDS has an error, and a cut 80 words after
+    // its group ends sends the empty key while that row is still scanned.
     send_sds(sds_id(0, 0), INPUT_WORDS, complete);
-    note("truncating after 700, 1 and 1279 words");
+    note("truncating after 700, 1, 1279 and 400 words");
     send_sds(sds_id(0, 1), 700, complete);
     send_sds(sds_id(0, 2), 1, complete);
     send_sds(sds_id(0, 3), INPUT_WORDS - 1, complete);
+    send_sds(sds_id(1, 0), 400, complete);
     send_sds(sds_id(0, 2), INPUT_WORDS, complete);
 
     // Send stray words where first words are expected
@@ -943,7 +948,7 @@ module rsd_tb;
     send_sds(sds_id(0, 1), INPUT_WORDS, complete);
     send_stray_words(sds_id(0, 3), 2);
     send_sds(sds_id(0, 3), INPUT_WORDS, complete);
-    model_counter[COUNT_FRAMING] += 3 + 5;
+    model_counter[COUNT_FRAMING] += 4 + 5;
 
     wait_drained();
     check_counters();
@@ -964,7 +969,7 @@ module rsd_tb;
     check_counters();
   endtask
 
-  // Run: core resets in mid-output, across a pending reread, and with a first word waiting
+  // Run: core resets in mid-output, across a pending reread, with a first word waiting, and in test mode
   task automatic run_core_reset();
     bit complete;
     int outputs_before;
@@ -1047,6 +1052,30 @@ module rsd_tb;
         note($sformatf("first word taken at edge %0d after rst_n rose", edges_since_rise - 1));
       end
     join
+    wait_drained();
+    check_counters();
+
+    // Reset through the test-mode bypass, where in_ready follows rst_n at the next edge
+    note("core reset in test mode");
+    test_mode = 1'b1;
+    wait_cycles(4);
+    if (!in_ready)
+      fail("in_ready low before the reset in test mode");
+    assert_core_reset();
+    @(posedge clk);
+    #1;
+    if (in_ready)
+      fail("in_ready still high one edge after rst_n fell in test mode");
+    release_core_reset(6);
+    @(posedge clk);
+    #1;
+    if (!in_ready)
+      fail("in_ready still low one edge after rst_n rose in test mode");
+
+    // Leave test mode after the synchronizer's own stretch, then decode once more
+    wait_cycles(2 * STRETCH_CYCLES);
+    test_mode = 1'b0;
+    send_sds(sds_id(2, 2), INPUT_WORDS, complete);
     wait_drained();
     check_counters();
   endtask
