@@ -4,7 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/rsd.toml
 
-.PHONY: all model-test cases cases-check bench mutants ci signoff clean
+.PHONY: all model-test cases cases-check bench mutants ci signoff signoff-run figures figure-tests clean
+.PHONY: utilization-floorplan utilization-routed cell-count clock-tree idle-power scan-flush reset-sim
 
 all: place
 
@@ -26,7 +27,62 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# Own figure scripts, for what the sign-off command does not measure
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_SPEF = build/signoff/rsd-base/parasitics/slow.spef
+
+utilization-floorplan:
+	$(PYTHON) scripts/utilization.py --stage floorplan
+
+utilization-routed:
+	$(PYTHON) scripts/utilization.py --stage routed --odb $(FINAL_ODB)
+
+cell-count:
+	$(PYTHON) scripts/cell_count.py --odb $(FINAL_ODB)
+
+clock-tree:
+	$(PYTHON) scripts/clock_tree.py --odb $(FINAL_ODB) $(if $(wildcard $(SIGNOFF_SPEF)),--spef $(SIGNOFF_SPEF))
+
+idle-power:
+	$(PYTHON) scripts/idle_power.py --odb $(FINAL_ODB)
+
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py $(FINAL_ODB)
+
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py $(FINAL_ODB)
+
+# Run every figure script and fail at the end if any failed
+FIGURES = utilization-floorplan utilization-routed cell-count clock-tree idle-power scan-flush reset-sim
+figures:
+	@failed=""; for target in $(FIGURES); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "figures failed:$$failed"; exit 1; fi; echo "figures: all passed"
+
+# Bad inputs that each figure script must fail on
+figure-tests:
+	$(PYTHON) tests/cases/floorplan_flipped_macro.py
+	$(PYTHON) tests/cases/figures_extra_cells.py
+	$(PYTHON) tests/cases/clock_tree_late_sink.py --odb $(FINAL_ODB)
+	$(PYTHON) scripts/scan_flush.py $(FINAL_ODB) --cut-chain 3
+	$(PYTHON) scripts/reset_sim.py $(FINAL_ODB) --cut-reset out_valid
+	$(PYTHON) scripts/reset_sim.py $(FINAL_ODB) --reset-x
+	$(PYTHON) scripts/idle_power.py --odb $(FINAL_ODB) --idle-run workload; test $$? -eq 1
+
+# The whole sign-off: the flow to GDS, the sign-off command, then the figures.
+# The command's verdict and the figures are both reported before failing.
+signoff-run: finish
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff: finish
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory figures || status=1; \
+	exit $$status
 
 # Everything that CI runs
 ci:

@@ -25,6 +25,7 @@ export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 # Run
 export NUM_CORES = 8
 export OR_SEED = 7
+export SKIP_REPORT_METRICS = 1
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -70,8 +71,14 @@ export POST_DETAIL_PLACE_TCL = $(RSD_FLOW_DIR)/checks_legal.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(RSD_FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(RSD_FLOW_DIR)/pre_cts.tcl
+export RSD_CORE_CHAINS = 8
+export RSD_SCAN_BAND = 40
+export RSD_GATE_OFFSET = 20
+export RSD_CLOCK_ROOT_CELL = sky130_fd_sc_hd__clkbuf_16
 export POST_CTS_TCL = $(RSD_FLOW_DIR)/post_cts.tcl
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(RSD_FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(RSD_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RSD_FLOW_DIR)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT :=

@@ -9,28 +9,44 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	RSD_VIEWS=$(FLOW_VIEWS) NUM_CORES=8
 
-.PHONY: flow-views synth floorplan place ci-place checks-test flow-clean
+.PHONY: flow-views synth floorplan place cts grt route finish ci-place checks-test flow-clean
 .PHONY: handoff handoff-sdc handoff-synth handoff-netlist handoff-gds handoff-abstract handoff-spef
 
 # ORFS rebuilds a stage only when one of its inputs is newer than the stage's
-# saved database, so each target restarts from the last saved stage whose
-# inputs are unchanged. The run-time views are rewritten only when their content
-# changes, so that they start nothing again by their file time alone.
+# saved database, and sees no hook script. Stamps of each stage's committed
+# inputs, by content, set the saved stages' dates before each target, so that a
+# fresh checkout restarts from the first stage whose inputs changed. The
+# run-time views are rewritten only when their content changes.
+FLOW_STAMPS = python3 $(FLOW_ROOT)/flow/stamps.py --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps
+FLOW_STAGE = $(FLOW_STAMPS) restore && $(FLOW_ORFS) $(1) && $(FLOW_STAMPS) record
+
 flow-views:
 	python3 $(FLOW_ROOT)/flow/views.py --out $(FLOW_VIEWS)
 
 synth: flow-views
-	$(FLOW_ORFS) synth
+	$(call FLOW_STAGE,synth)
 
 floorplan: flow-views
-	$(FLOW_ORFS) floorplan
+	$(call FLOW_STAGE,floorplan)
 
 place: flow-views
-	$(FLOW_ORFS) place
+	$(call FLOW_STAGE,place)
+
+cts: flow-views
+	$(call FLOW_STAGE,cts)
+
+grt: flow-views
+	$(call FLOW_STAGE,grt)
+
+route: flow-views
+	$(call FLOW_STAGE,route)
+
+finish: flow-views
+	$(call FLOW_STAGE,finish)
 
 # Through global placement, with the checks hook at the floorplan and after it
 ci-place: flow-views
-	$(FLOW_ORFS) 3_3_place_gp
+	$(call FLOW_STAGE,3_3_place_gp)
 
 # Bad-input test of the checks hook, on the database after global placement
 checks-test: flow-views

@@ -19,6 +19,11 @@ set_case_analysis 0 [get_ports test_mode]
 # scan shift paths get hold repair with the functional paths.
 if {![info exists ::env(RSD_SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Leave the scan enable's own paths untimed in the flow: it changes only
+  # between shift and capture, with the tester's clock stopped, and its 9,000
+  # loads would otherwise be repaired against the core period
+  set_false_path -from [get_ports scan_en]
 }
 
 # Drivers and loads

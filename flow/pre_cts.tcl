@@ -1,0 +1,3 @@
+# Before the clock tree
+source $::env(RSD_FLOW_DIR)/padding.tcl
+source $::env(RSD_FLOW_DIR)/scan_stitch.tcl
