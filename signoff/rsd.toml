@@ -3,6 +3,9 @@ include = "signoff/rsd.limits.toml"
 name = "rsd-$variant"
 design = "design.json"
 
+# About 60,000 cells and eight macros: allow each tool three times its time-out
+patience = 3
+
 [vars]
 variant = "base"
 
@@ -52,7 +55,7 @@ reason = "held by the bridge or the register file while the synchronized request
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace plain ones at the floorplan and chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan flops replace plain ones at the floorplan and chains are stitched by placement before the clock tree; the RTL ties scan_out low"
 
 [[coverage.exclude]]
 module = "rsd_row_solver"
