@@ -25,7 +25,7 @@ that covers it.
      - Every gate is held open while the synchronized reset is asserted, and
        every gated register keeps its reset inside its enable.
      - bench run ``core_reset`` (case a), four-state reset simulation of the
-       netlist
+       netlist after the clock tree (``scripts/reset_sim.py``, run r06)
    * - DR-2
      - An access in the first cycle after a one-cycle APB reset completes on
        the core's still-high acknowledge of the previous access.
@@ -71,12 +71,14 @@ that covers it.
      - medium
      - The port 1 address register sits at the port 0 end, and those pins
        count in the write channel's budget.
-     - floorplan and global-route run with its congestion picture
+     - global route of run r06 with its congestion picture (the port 0
+       side is not where the overflow lies)
    * - DR-8
      - Two columns of four macros and five channels are taller than the core.
      - high
      - Three unrotated rows of three, three and two macros.
-     - floorplan run (legal macros), global route without overflow
+     - floorplan run (legal macros), global route without overflow (not
+       reached: run r06 overflows, run r07 widens channels and gaps)
    * - DR-9
      - With five to seven lanes, a lane that holds a column for 60 cycles
        cannot take one every 8 x COLUMN_LANES cycles, and input stalls.
@@ -91,7 +93,9 @@ that covers it.
      - medium
      - Write channels about 110 to 120 um, read channels about 80 um, and the
        cross-array buses in the read channels.
-     - global-route congestion picture of each channel
+     - global-route congestion picture of each channel (run r06): the read
+       channel between rows 0 and 1 is the fullest (93% mean), and the
+       80 um gaps and channels overflow, so run r07 sets them from it
    * - R2-1
      - A column or row whose syndromes mislead the solver into a locator of
        lower degree than its length passes a degree-based check with eight

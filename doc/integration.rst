@@ -63,3 +63,303 @@ Views
 ``make handoff`` builds the views of the block: GDS, abstract LEF, Liberty at
 the slow and fast corners (each written in a session with one corner loaded),
 the netlist, SPEF at both corners, and the SDC of each mode.
+
+Layout figure scripts
+---------------------
+
+Three scripts measure the layout figures that the sign-off command does not:
+utilization, the count of placed cells, and clock insertion and skew. Each
+reads a database of the flow from ``build/flow/results/sky130hd/rsd/base``,
+prints its figures with their limits, and ends with a line that reads PASS or
+FAIL. It exits with 0 on a pass, 1 when a figure is past its limit, and 2 when
+it cannot run (a missing file, a tool error or no verdict). Run them with ``python3`` from
+the project's root, which starts ``openroad -python`` for you.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Database
+     - Figure
+     - Limit
+   * - ``scripts/utilization.py --stage floorplan``
+     - 2_floorplan.odb
+     - synthesized cell and macro area over the core
+     - 45% +- 0.5
+   * - ``scripts/utilization.py --stage routed``
+     - 6_final.odb, every signal net routed
+     - placed cell and macro area over the core
+     - 70%
+   * - ``scripts/cell_count.py``
+     - 3_place.odb or later, every cell placed
+     - standard cells without taps, fill and decap
+     - 72,000, the specification's ceiling (twice the planned 36,000)
+   * - ``scripts/clock_tree.py``
+     - 4_1_cts.odb or later
+     - latest arrival (insertion) and latest minus earliest arrival (skew) of
+       ``clk`` and of ``pclk``
+     - 3.5 ns and 0.7 ns
+
+Utilization is the area of standard cells and macros over the core area, the
+way the plan (section Floorplan) sizes the core. Taps, fill and decap are left
+out. At the floorplan the script judges the synthesized area, since the scan
+flops that replace plain flops after the core is sized add about one point,
+and it prints the database's own figure beside it. The standard-cell area over
+the core outside the macros and their halos is printed for reference. The
+routed ceiling of 70% is a working value until a limit is specified.
+
+The clock script reads the slow Liberty of the cells, the SRAM view in
+``build/flow/views``, the database and ``flow/rsd_func.sdc`` with the clocks
+propagated. It estimates parasitics from placement, or reads SPEF if you give
+``--spef``. Its sinks are the clock pins of every register and the ``clk0``
+and ``clk1`` pins of the eight macros, and the clock gates are left out. An
+arrival is the rising edge at the pin, late, from the clock edge that
+launched it, and so includes the SDC's 5% late derate. The script fails when
+a sink has no clock arrival or a clock has no tree buffers, and it lists the
+latest and earliest sinks of each clock.
+
+For example, you run these after a full flow run:
+
+::
+
+    python3 scripts/utilization.py --stage floorplan
+    python3 scripts/cell_count.py
+    python3 scripts/clock_tree.py --odb build/flow/results/sky130hd/rsd/base/4_1_cts.odb
+    python3 scripts/utilization.py --stage routed
+
+Use ``--odb`` to name another database, ``--max-cells`` and ``--max-pct`` to
+try other limits. Two generators in ``tests/cases`` write faulty databases
+into ``build/figures/cases`` and expect the scripts to fail on them. They end
+with a count of passed and failed cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Generator
+     - Faults
+   * - ``figures_extra_cells.py``
+     - six macro-sized areas of buf_16 and 1,000 each of decap and fill added
+       to 3_place.odb, a cell limit of 1,000, a synthesized area 10% low
+   * - ``clock_tree_late_sink.py``
+     - four delay cells ahead of macro 0 ``clk0``, macro 7 ``clk1``
+       disconnected, both in copies of 4_1_cts.odb
+
+Idle power
+----------
+
+The four clock gates stop the row path, column path, buffer and drain when
+they have no work, and idle standard-cell power must stay at or below 15% of
+standard-cell power at full load (the plan, section Clocks, resets and modes).
+The sign-off command measures total power on the workload alone, so
+``scripts/idle_power.py`` measures this ratio. Run it from the project's root:
+
+::
+
+    python3 scripts/idle_power.py
+
+It reads the newest of 6_final.odb, 5_route.odb and 4_1_cts.odb in
+``build/flow/results/sky130hd/rsd/base``, or the database that you give with
+``--odb``. It prints both figures and their ratio, and ends with a line that
+reads PASS or FAIL. It exits with 0 on a pass, 1 when a figure is past its
+limit, and 2 when a file is missing, a tool or the bench fails, or an expected
+line is not found. A run takes about 4 minutes, 2 of them to build the bench
+the first time, and uses at most three threads. Its files go to
+``build/power``.
+
+Activity comes from the RTL bench, built with Verilator under
+``tb/rsd_power_tb.sv``, which writes a SAIF trace and stops the run at a given
+time. The PDK's SRAM model is used with its access messages turned off. Each
+run is simulated in full and then traced to the start and to the end of its
+window, and the difference of the two traces is the window's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window
+   * - idle
+     - ``idle_begin_ns`` to ``idle_end_ns`` of the bench, the 3,200 cycles
+       without traffic after the light case
+   * - workload
+     - first output word to last input word, about 8,670 cycles with the
+       input at full rate and the output draining
+
+OpenROAD reads the typical Liberty (tt_025C_1v80) of the cells and of the
+SRAM, the database, ``flow/rsd_func.sdc`` with the clocks propagated once a
+tree exists, and parasitics estimated from placement, or the SPEF beside
+6_final.odb when there is one. The typical corner is the one that the sign-off
+power figure uses and the only one that the SRAM has.
+
+The simulated activity goes on the register outputs, found by the RTL name
+that synthesis keeps in each flop's instance name, on the outputs of the clock
+gates and SRAMs, on the input ports and on the drivers of nets that keep an
+RTL name. Tie outputs and unconnected inputs are held constant. OpenSTA
+propagates activity to every other pin, without glitches. The script reads a
+copy of the SRAM Liberty without its clock-to-output arcs, since OpenSTA would
+otherwise leave the read data without activity. Standard-cell power is the
+total less the eight SRAMs.
+
+The check fails when any of these holds:
+
+- the ratio is above 15%,
+- fewer than 98% of the registers get simulated activity,
+- a clock gate output, SRAM output or input port gets none,
+- more than 1% of the pins stay at OpenSTA's default activity or get none.
+
+A register without simulated activity takes the activity of its D input,
+which is itself an estimate, so about 180 of the 9,000 registers may go
+without. To see the check fail, give ``--idle-run workload``, which takes the
+workload's activity for idle as well and gives a ratio of 100%.
+
+Both figures are estimates, since they rest on RTL activity and on the
+typical-only SRAM model. Propagation overstates the activity of the XOR
+networks in the syndrome, lane and solver units, by six to seven times on the
+nets that keep RTL names. The full-load figure is therefore high and the ratio
+low, and the script also prints the ratio with full-load combinational power
+left out, which bounds it from above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Idle
+     - Full load
+     - Ratio
+     - Ratio without full-load combinational power
+   * - 4_1_cts.odb
+     - 5.59 mW
+     - 99.2 mW
+     - 5.6%
+     - 8.1%
+
+At idle, most of the standard-cell power is in the part of the clock tree
+that keeps running (3.2 mW) and in the units on the ungated clock, chiefly the
+register file and the region manager (about 0.9 mW each).
+
+Scan flush simulation
+---------------------
+
+The scan flush shifts a known pattern through every chain of the netlist and
+checks that each ``scan_out`` gives it back after exactly the chain's length.
+Run it from the project's root once the clock tree stage has run:
+
+::
+
+    python3 scripts/scan_flush.py
+
+Without an argument the script writes a netlist from ``6_final.odb``, or from
+``4_1_cts.odb`` while the flow has not finished, into ``build/netsim/netlist``
+and leaves out the tap, fill, decap and diode cells. You may name another flat
+netlist or database instead. The script first traces each chain from
+``scan_in`` to ``scan_out`` through buffers and inverters, counts its flops
+and finds the clock port of each flop. It fails when a chain is missing or
+open, when a scan flop is in no chain, when a chain is on the wrong clock,
+when an SCE pin is not driven from ``scan_en``, or when a synchronizer's first
+stage is not followed by its second stage.
+
+The bench ``tb/rsd_scan_tb.sv`` then runs in Verilator with the cell library's
+functional models and the SRAM model. It holds ``test_mode`` and ``scan_en``
+high and both resets inactive, runs ``clk`` and ``pclk`` at 25 MHz, and shifts
+for the length of the longest chain plus 64 cycles. Each chain's pattern
+starts with 00110011 and goes on with a 16-bit LFSR sequence seeded by the
+chain's number, so a chain that is a flop longer or shorter than traced, or
+that takes another chain's input, fails. On a mismatch the bench prints the
+delay at which the pattern does appear, if any. The SRAMs are in no chain,
+and their model is copied into ``build/netsim/models`` with its memory
+declared ahead of its first use, which Icarus needs, and its access messages
+off.
+
+Verilator has two states. It gives every flop a random start value, so a flop
+that the shift does not reach shows as a mismatch rather than as X. Add
+``--simulator icarus`` to run the same bench in Icarus, in which every flop
+starts unknown and an X at ``scan_out`` fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Build
+     - Shift
+   * - Verilator, two build jobs
+     - 220 s
+     - 4 s
+   * - Icarus
+     - 11 s
+     - 177 s
+
+The run with ``--cut-chain N`` ties the SCD pin of the middle flop of chain
+``N`` low in a copy of the netlist. It ends with PASS only when chain ``N``,
+and no other chain, fails the flush.
+
+The flush does not check timing, since the models have no delay (the shift
+timing is in STA with ``rsd_shift.sdc``). It runs no capture cycle and no test
+pattern, so it says nothing about fault coverage, and it does not check that
+``rst_n`` and ``presetn`` reach the flops directly in test mode.
+
+Four-state reset simulation
+---------------------------
+
+The reset simulation starts the netlist with every flop unknown, resets it,
+and checks that no control output is X or Z afterwards. Run it from the
+project's root:
+
+::
+
+    python3 scripts/reset_sim.py
+
+It picks or takes the netlist as the scan flush does, and runs the bench
+``tb/rsd_reset_tb.sv`` in Icarus with the cell library's functional models.
+The flops have a clock-to-output delay of 1 ns and every other cell none, so
+that no flop sees its input change in the delta cycles of the zero-delay clock
+tree. ``test_mode``, ``scan_en`` and every other input are 0. ``clk`` runs at
+75 MHz and ``pclk`` at 50 MHz. The bench goes through these phases:
+
+#. Both resets low for 32 ``clk`` cycles, then released, then 400 cycles.
+#. ``rst_n`` alone low for 20 cycles, then 400 cycles.
+#. ``presetn`` alone low for 20 ``pclk`` cycles, then 400 ``clk`` cycles.
+
+The outputs are checked in the middle of every cycle of their clock from the
+eighth ``clk`` cycle of the first reset. Besides, ``in_ready``, ``out_valid``
+and ``rr_req`` must be low from the third ``clk`` cycle of a core reset to the
+16th after its release, and ``apb_pready`` likewise within an APB reset up to
+the eighth ``pclk`` cycle after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Must be known
+   * - in_ready, out_valid, out_first, out_last, rr_req
+     - in every ``clk`` cycle
+   * - apb_pready, apb_pslverr
+     - in every ``pclk`` cycle
+   * - out_data
+     - while ``out_valid`` is high
+   * - sts_*
+     - while ``out_valid`` and ``out_last`` are high
+   * - rr_sds
+     - while ``rr_req`` is high
+   * - apb_prdata
+     - while ``apb_pready`` is high
+   * - scan_out
+     - never in functional mode
+
+With all inputs at 0 no qualifier rises, so the data outputs in the table are
+in fact never checked. On the netlist of 78,000 cells, Icarus compiles the
+bench in about 10 s and simulates its 17.7 µs in about 12 s.
+
+Two runs check the check. ``--cut-reset PORT`` ties the D pin of the flop that
+drives ``PORT`` through buffers to its own Q in a copy of the netlist, so that
+the flop keeps its unknown start value. ``--reset-x`` drives ``rst_n`` unknown
+during the first reset. Each ends with PASS only when the check fails.
+``in_ready`` comes from logic rather than straight from a flop, so
+``--cut-reset`` does not take it.
+
+The reset simulation checks no timing, neither reset recovery nor removal, and
+no traffic. Since the gate models are pessimistic about X, a failure may come
+from the models rather than the circuit, and should be traced to its flop
+before the design is changed.
+
+Both scripts print their progress, end with a line that starts with PASS or
+FAIL, and exit with 0 on a pass, 1 on a failure, and 2 when a file, a tool or
+a verdict is missing. They keep their work in ``build/netsim``.

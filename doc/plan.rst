@@ -434,6 +434,11 @@ that holds the row path. Row 0 (south) holds macros 0 to 2, row 1 macros 3 to
 read sides face one read channel and two write sides face one write channel.
 About 80 um separate the macros of a row for their side pins.
 
+The die is 2,965.62 x 2,127.04 um and the core 2,945.38 x 2,105.28 um,
+inside a margin of about 10 um for the pins. The synthesized cells and the
+macros fill 45% of the core, and the placed cells with the macros 48% (run
+r06). The outline is fixed once the RTL is frozen.
+
 .. list-table::
    :header-rows: 1
 

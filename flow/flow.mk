@@ -95,6 +95,19 @@ handoff: handoff-sdc handoff-synth handoff-netlist handoff-abstract handoff-spef
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
+# Congestion picture and channel table from a short global route of the
+# clock-tree database, which shows the congestion even where the flow's own
+# global route does not converge
+FLOW_PROBE = $(FLOW_WORK)/congestion
+.PHONY: congestion-image
+congestion-image:
+	mkdir -p $(FLOW_PROBE)
+	RSD_PROBE_INPUT=$(FLOW_RESULTS)/4_cts.odb RSD_PROBE_OUTPUT=$(FLOW_PROBE)/probe.odb \
+	  RSD_PROBE_REPORT=$(FLOW_PROBE)/congestion.rpt RSD_PROBE_ITERATIONS=2 RSD_FLOW_DIR=$(FLOW_ROOT)/flow \
+	  openroad -no_init -threads 8 -exit $(FLOW_ROOT)/flow/global_route_probe.tcl
+	RSD_ODB=$(FLOW_PROBE)/probe.odb RSD_PNG=$(FLOW_ROOT)/doc/images/congestion.png RSD_TABLE=$(FLOW_PROBE)/channels.rst \
+	  openroad -python -exit $(FLOW_ROOT)/flow/congestion_image.py
+
 # Layout picture of the placed design, for the README
 FLOW_IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_VIEWS)/$(FLOW_SRAM).lef

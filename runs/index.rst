@@ -86,3 +86,14 @@ are estimates.
      - 56,463
      - 710,408 um2
      - r05-ci-placement.rst
+   * - r06
+     - bb55174
+     - global route (stopped)
+     - +0.40 ns placed, -0.11 ns after the tree
+     - -0.11 ns
+     - met (tree repair)
+     - 78,662 gcells (two-iteration route)
+     - not run
+     - 56,497
+     - 710,488 um2
+     - r06-scan-clock-tree-global-route.rst

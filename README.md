@@ -11,26 +11,42 @@ sky130hd with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 The picture shows the placed database of run r05 (commit 7f8919e): the three
 macro rows, the row path in the west zone and the column path in the east.
+The congestion picture further down is run r06's global route, with the
+horizontal layers on the left and the vertical ones on the right.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-detailed placement exist. The clock tree, routing, GDS and the full sign-off
-run come next. Every miss that the sign-off command reports is listed in
-`signoff/pending`. The block is also 57% above its planned size of 36,000
-cells (runs r01 and r05), and the mutant check catches 25 of 30 mutants
-against a bar of 26, because the five survivors change nothing at the ports.
+The design is **not signed off**. The RTL, the testbench, scan stitching and
+the clock tree exist, and the flow reaches global routing, where it does not
+route: run r06 overflows in 78,662 gcells, most of them over the macros,
+because the channels and gaps of the floorplan are too small for the buffer's
+wiring (picture below). No routed database, GDS or full sign-off run exists
+yet, and the RTL is not frozen, since the remedy may need a narrower patch bus
+in the buffer. The clock tree misses its insertion and skew targets, and the
+block is 57% above its planned size. The mutant check catches 25 of 30
+mutants against a bar of 26, because the five survivors change nothing at the
+ports. Every miss that the sign-off command reports is listed in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Input throughput | 4.0 bytes/cycle | 4.000 | bench `workload`, commit 5c14272 |
-| First byte after last input | 2,000 cycles | 373 | bench `workload`, commit 5c14272 |
-| Setup slack at placement, slow corner, func | >= -0.67 ns (trial) | +0.80 ns | r05 |
-| Cells as placed (taps, fill, decap excluded) | about 36,000 | 56,463 (miss) | r05 |
-| Utilization at the floorplan | 45% | 45% | r05 |
-| Clock insertion, skew | 3.5 ns, 0.7 ns | not built yet | |
-| Idle standard-cell power | 15% of full load | not measured yet | |
+| Input throughput | 4.0 bytes/cycle | 4.000 | bench `workload`, commit 2b6d82f |
+| First byte after last input | 2,000 cycles | 373 | bench `workload`, commit 2b6d82f |
+| RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | sign-off coverage, commit 2b6d82f |
+| Setup slack at placement, slow corner, func | >= -0.67 ns (trial) | +0.40 ns | r06, commit bb55174 |
+| Setup slack after the clock tree, slow corner, func | 0 | -0.11 ns (estimate) | r06 |
+| Cells as placed (taps, fill, decap excluded) | about 36,000 | 56,497 (miss) | r06 |
+| Utilization at the floorplan | 45% | 44.96% | r06 |
+| Clock insertion, skew (`clk`, slow corner) | 3.5 ns, 0.7 ns | 5.50 ns, 1.13 ns (miss) | r06 |
+| Idle standard-cell power | 15% of full load | 5.6% (estimate) | r06 |
+| Scan chains | 8 on clk, 1 on pclk, flushed | 8 x 1,120-1,121, 1 x 60, flush passes | r06 |
+| Global route | no overflow | 78,662 gcells (miss) | r06 |
 | Static IR drop | 3% per rail | not measured yet | |
+
+Power figures rest on the typical-only SRAM model and on RTL activity, and
+are estimates.
+
+![Global-route congestion of run r06](doc/images/congestion.png)
 
 ## Tools
 
@@ -44,15 +60,20 @@ Python 3 with pytest, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test: model tests, case check, bench and mutants through `signoff`, the flow through detailed placement, the early sign-off and the floorplan check (about an hour, most of it global placement) |
+| `bash .ci/run` | the CI test: model tests, case check, bench, coverage and mutants through `signoff`, the flow through detailed placement, the early sign-off and the floorplan check (about an hour, most of it global placement) |
 | `make model-test` | tests of the Python reference model |
 | `make cases` | regenerates the bench's case files from the model |
 | `make bench` | `signoff run signoff/rsd.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place` | the flow's stages, into `build/flow` |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC), which need the routed database that the flow does not build yet |
-| `make placed-image` | the layout picture above, from the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow's stages, into `build/flow`, each restarted from the first stage whose committed inputs changed |
+| `make signoff` | the flow to GDS, the full `signoff run`, then the figure scripts |
+| `make figures` | the figure scripts alone: utilization, placed cells, clock insertion and skew, idle power, scan flush, four-state reset simulation |
+| `make figure-tests` | the bad inputs on which each figure script must fail |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC), which need the routed database |
+| `make placed-image` | the placed layout picture, from the placed database |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. `make signoff`,
+`make figures` and `make handoff` need the routed database, which the flow
+does not reach yet.
 
 ## Documents
 
