@@ -106,7 +106,10 @@ out. At the floorplan the script judges the synthesized area, since the scan
 flops that replace plain flops after the core is sized add about one point,
 and it prints the database's own figure beside it. The standard-cell area over
 the core outside the macros and their halos is printed for reference. The
-routed ceiling of 70% is a working value until a limit is specified.
+routed ceiling of 70% is a working value until a limit is specified. After
+placement the script also prints how much of a 200 um square around the column
+mode select (the ``erasure_mode`` registers of ``u_column_control``) cells
+fill, which is the room that the ECO's failure check needs there.
 
 The clock script reads the slow Liberty of the cells, the SRAM view in
 ``build/flow/views``, the database and ``flow/rsd_func.sdc`` with the clocks

@@ -40,6 +40,8 @@ route.
    * - Idle against full-load standard-cell power (estimate)
      - 5.59 mW against 99.18 mW, 5.6% (8.1% without full-load
        combinational power), limit 15%
+   * - Cells in the 200 um square around the column mode select
+     - 52.5% after the tree (``scripts/utilization.py --stage placed``)
    * - Global route
      - stopped after 30 extra iterations in overflow
 
@@ -102,9 +104,15 @@ route with the layer adjustments lowered by hand.
 
 About 88% of the overflow lies over the macros, where the horizontal and
 vertical capacity is zero: nets that find no room in the channels cross the
-macros. Most of them are nets of the buffer unit (its resizer buffers and the
-patch and read-data buses between the lanes, the row path and the eight
-wrappers).
+macros. Traced back through their buffers, the nets of the 400 gcells with the
+most overflow are mostly the buffer unit's own logic (114 nets), its port 1
+read data (63) and the lanes' patch values (39). The placer put much of each
+macro's patch engine, the multiplexers that pick the row port or one of the
+five lanes, in the west zone beside the row path (mux4_4 and a221oi_4 cells
+at x = 90 to 240 um driving the engine registers of macro 4 at x = 1,100 um),
+so the lanes' patch values cross the array to the west and come back. The
+engine logic of a macro has no instance of its own that a region could hold
+near its channel, because synthesis flattens it into the buffer.
 
 .. image:: ../doc/images/congestion.png
 

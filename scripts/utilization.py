@@ -13,6 +13,7 @@ FLOORPLAN_TOLERANCE_PCT = 0.5
 # usual margin and stands until a limit is set.
 MAX_ROUTED_PCT = 70.0
 PHYSICAL_CELLS = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|tap_|fill|decap)")
+MODE_SELECT_WINDOW = 200.0
 DEFAULT_DATABASES = {"floorplan": "2_floorplan.odb", "placed": "3_place.odb", "routed": "6_final.odb"}
 
 
@@ -122,6 +123,27 @@ def check(arguments):
     else:
         limit = arguments.max_pct
         report.figure("utilization_pct", f"{utilization:.2f}", limit, utilization <= limit)
+
+    # Report the free room around the column mode select, where the ECO's
+    # failure check changes
+    if arguments.stage != "floorplan":
+        selects = [inst for inst in block.getInsts() if inst.getName().startswith("u_column_control/erasure_mode")]
+        if not selects:
+            report.figure("mode_select_flops", 0, "at least 1", False)
+        else:
+            center_x = sum(inst.getLocation()[0] for inst in selects) / len(selects) / dbu
+            center_y = sum(inst.getLocation()[1] for inst in selects) / len(selects) / dbu
+            half = MODE_SELECT_WINDOW / 2
+            window_area = 0.0
+            for inst in block.getInsts():
+                master = inst.getMaster()
+                if master.isBlock() or PHYSICAL_CELLS.match(master.getName()):
+                    continue
+                x, y = (value / dbu for value in inst.getLocation())
+                if abs(x - center_x) < half and abs(y - center_y) < half:
+                    window_area += master.getWidth() * master.getHeight() / dbu / dbu
+            report.figure("mode_select_window", f"{MODE_SELECT_WINDOW:.0f} um square at ({center_x:.0f}, {center_y:.0f})")
+            report.figure("mode_select_cells_pct", f"{100 * window_area / MODE_SELECT_WINDOW ** 2:.1f}")
 
     # Require wires in a routed database
     if arguments.stage == "routed":
