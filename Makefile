@@ -29,9 +29,11 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# Own figure scripts, for what the sign-off command does not measure
+# Own figure scripts, for what the sign-off command does not measure. Those
+# that need no routing read the newest of the tree and final databases.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-SIGNOFF_SPEF = build/signoff/rsd-base/parasitics/slow.spef
+FIGURE_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/6_final.odb))
+SIGNOFF_SPEF = build/signoff/rsd-base/parasitics/ss_100C_1v60.spef
 
 utilization-floorplan:
 	$(PYTHON) scripts/utilization.py --stage floorplan
@@ -40,19 +42,19 @@ utilization-routed:
 	$(PYTHON) scripts/utilization.py --stage routed --odb $(FINAL_ODB)
 
 cell-count:
-	$(PYTHON) scripts/cell_count.py --odb $(FINAL_ODB)
+	$(PYTHON) scripts/cell_count.py --odb $(FIGURE_ODB)
 
 clock-tree:
-	$(PYTHON) scripts/clock_tree.py --odb $(FINAL_ODB) $(if $(wildcard $(SIGNOFF_SPEF)),--spef $(SIGNOFF_SPEF))
+	$(PYTHON) scripts/clock_tree.py --odb $(FIGURE_ODB) $(if $(wildcard $(SIGNOFF_SPEF)),--spef $(SIGNOFF_SPEF))
 
 idle-power:
-	$(PYTHON) scripts/idle_power.py --odb $(FINAL_ODB)
+	$(PYTHON) scripts/idle_power.py --odb $(FIGURE_ODB)
 
 scan-flush:
-	$(PYTHON) scripts/scan_flush.py $(FINAL_ODB)
+	$(PYTHON) scripts/scan_flush.py $(FIGURE_ODB)
 
 reset-sim:
-	$(PYTHON) scripts/reset_sim.py $(FINAL_ODB)
+	$(PYTHON) scripts/reset_sim.py $(FIGURE_ODB)
 
 # Run every figure script and fail at the end if any failed
 FIGURES = utilization-floorplan utilization-routed cell-count clock-tree idle-power scan-flush reset-sim
@@ -67,11 +69,11 @@ figures:
 figure-tests:
 	$(PYTHON) tests/cases/floorplan_flipped_macro.py
 	$(PYTHON) tests/cases/figures_extra_cells.py
-	$(PYTHON) tests/cases/clock_tree_late_sink.py --odb $(FINAL_ODB)
-	$(PYTHON) scripts/scan_flush.py $(FINAL_ODB) --cut-chain 3
-	$(PYTHON) scripts/reset_sim.py $(FINAL_ODB) --cut-reset out_valid
-	$(PYTHON) scripts/reset_sim.py $(FINAL_ODB) --reset-x
-	$(PYTHON) scripts/idle_power.py --odb $(FINAL_ODB) --idle-run workload; test $$? -eq 1
+	$(PYTHON) tests/cases/clock_tree_late_sink.py --odb $(FIGURE_ODB)
+	$(PYTHON) scripts/scan_flush.py $(FIGURE_ODB) --cut-chain 3
+	$(PYTHON) scripts/reset_sim.py $(FIGURE_ODB) --cut-reset out_valid
+	$(PYTHON) scripts/reset_sim.py $(FIGURE_ODB) --reset-x
+	$(PYTHON) scripts/idle_power.py --odb $(FIGURE_ODB) --idle-run workload; test $$? -eq 1
 
 # The whole sign-off: the flow to GDS, the sign-off command, then the figures.
 # The command's verdict and the figures are both reported before failing.
