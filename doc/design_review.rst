@@ -78,7 +78,7 @@ that covers it.
      - high
      - Three unrotated rows of three, three and two macros.
      - floorplan run (legal macros), global route without overflow (not
-       reached: run r06 overflows, run r07 widens channels and gaps)
+       reached: 11,378 gcells still overflow in run r07, over row 1)
    * - DR-9
      - With five to seven lanes, a lane that holds a column for 60 cycles
        cannot take one every 8 x COLUMN_LANES cycles, and input stalls.
@@ -91,11 +91,14 @@ that covers it.
      - A write channel faces twice the pins of a read channel but was the
        narrowest.
      - medium
-     - Write channels about 110 to 120 um, read channels about 80 um, and the
-       cross-array buses in the read channels.
+     - Channels sized from the global route (run r06): read A 170 um, write B
+       200 um, write S 100 um and read C 80 um, with 160 um gaps, since the
+       buses between the lanes, the row path and the wrappers load the
+       channels between the rows more than the macro pins do.
      - global-route congestion picture of each channel (run r06): the read
-       channel between rows 0 and 1 is the fullest (93% mean), and the
-       80 um gaps and channels overflow, so run r07 sets them from it
+       channel between rows 0 and 1 is the fullest (93% mean) and the 80 um
+       gaps and channels overflow; run r07 with the new heights and gaps
+       takes the overflow from 78,662 to 11,378 gcells
    * - R2-1
      - A column or row whose syndromes mislead the solver into a locator of
        lower degree than its length passes a degree-based check with eight

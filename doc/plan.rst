@@ -432,7 +432,9 @@ rows of three, three and two, west to east after a west zone of about 330 um
 that holds the row path. Row 0 (south) holds macros 0 to 2, row 1 macros 3 to
 5 and row 2 macros 6 and 7. Rows 0 and 2 are R0 and row 1 is MX, so that two
 read sides face one read channel and two write sides face one write channel.
-About 80 um separate the macros of a row for their side pins.
+About 160 um separate the macros of a row, for their side pins and for the
+wires that cross the rows (80 um gaps ran at 110 to 118% of their vertical
+tracks in run r06).
 
 The die is 2,965.62 x 2,127.04 um and the core 2,945.38 x 2,105.28 um,
 inside a margin of about 10 um for the pins. The synthesized cells and the
@@ -446,24 +448,28 @@ r06). The outline is fixed once the RTL is frozen.
      - Height
      - Faces
    * - write S
-     - about 110 um
+     - about 100 um
      - port 0 of row 0 (3 macros)
    * - read A
-     - about 80 um
+     - about 170 um
      - port 1 of rows 0 and 1 (6 macros)
    * - write B
-     - about 120 um
+     - about 200 um
      - port 0 of rows 1 and 2 (5 macros)
    * - read C
      - about 80 um
      - port 1 of row 2 (2 macros)
    * - north strip
-     - the rest, about 200 um
+     - the rest, about 310 um
      - APB, registers, reread
 
 A write edge carries 72 signal pins (din0, dout0, wmask0, addr0[1:0] and
-addr1[8:7]) and a read edge 35, so the write channels are the taller ones.
-Each wrapper's port and capture registers sit in its channels. Other logic is
+addr1[8:7]) and a read edge 35. The channels between the rows also carry the
+buses between the lanes, the row path and the wrappers, and those set their
+heights: in the first global route (run r06), with read A at 80 um and write
+B at 120 um, they ran at 93% and 83% of their horizontal tracks and the
+route overflowed. Each wrapper's port and capture registers sit in its
+channels. Other logic is
 kept out of the channels by blockages, and the cross-array buses run through
 the read channels. The east zone and the slot east of macro 7 hold the column
 lanes, the column solver, the drain and the output, with the column control

@@ -52,7 +52,9 @@ export MACRO_PLACEMENT_TCL = $(RSD_FLOW_DIR)/macros.tcl
 export RSD_MACRO_HALO = 8 8
 export MACRO_PLACE_HALO = $(RSD_MACRO_HALO)
 export RSD_WEST_ZONE = 330
-export RSD_MACRO_GAP = 80
+# Gaps between the macros of a row: 80 um ran at 110-118% of the vertical
+# tracks in run r06
+export RSD_MACRO_GAP = 160
 export RSD_PIN_BAND = 16
 export TAPCELL_TCL = $(RSD_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(RSD_FLOW_DIR)/pdn.tcl

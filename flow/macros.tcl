@@ -37,7 +37,10 @@ set rows {
   {{3 4 5} MX read_a}
   {{6 7} R0 write_b}
 }
-set channel_height [dict create write_s 110 read_a 80 write_b 120 read_c 80]
+# Channel heights from the global route of run r06, in which the read channel
+# between rows 0 and 1 ran at 93% and the channel above row 1 at 83% of their
+# tracks and both overflowed
+set channel_height [dict create write_s 100 read_a 170 write_b 200 read_c 80]
 set west_zone $::env(RSD_WEST_ZONE)
 set macro_gap $::env(RSD_MACRO_GAP)
 lassign $::env(RSD_MACRO_HALO) halo_x halo_y

@@ -97,3 +97,14 @@ are estimates.
      - 56,497
      - 710,488 um2
      - r06-scan-clock-tree-global-route.rst
+   * - r07
+     - 0dde826 with the r07 floorplan
+     - global route
+     - -0.07 ns placed, +0.04 ns after the tree
+     - 0
+     - met (tree repair)
+     - 11,378 gcells (two-iteration route)
+     - not run
+     - 56,154
+     - 705,892 um2
+     - r07-channels-from-global-route.rst

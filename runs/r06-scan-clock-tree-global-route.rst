@@ -114,7 +114,7 @@ so the lanes' patch values cross the array to the west and come back. The
 engine logic of a macro has no instance of its own that a region could hold
 near its channel, because synthesis flattens it into the buffer.
 
-.. image:: ../doc/images/congestion.png
+.. image:: ../doc/images/congestion_r06.png
 
 .. list-table::
    :header-rows: 1

@@ -11,42 +11,47 @@ sky130hd with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 The picture shows the placed database of run r05 (commit 7f8919e): the three
 macro rows, the row path in the west zone and the column path in the east.
-The congestion picture further down is run r06's global route, with the
-horizontal layers on the left and the vertical ones on the right.
+The congestion picture further down is run r07's global route (commit
+0dde826 with the floorplan that is now committed), with the horizontal layers
+on the left and the vertical ones on the right.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, scan stitching and
-the clock tree exist, and the flow reaches global routing, where it does not
-route: run r06 overflows in 78,662 gcells, most of them over the macros,
-because the channels and gaps of the floorplan are too small for the buffer's
-wiring (picture below). No routed database, GDS or full sign-off run exists
-yet, and the RTL is not frozen, since the remedy may need a narrower patch bus
-in the buffer. The clock tree misses its insertion and skew targets, and the
-block is 57% above its planned size. The mutant check catches 25 of 30
-mutants against a bar of 26, because the five survivors change nothing at the
-ports. Every miss that the sign-off command reports is listed in
-`signoff/pending`.
+the clock tree exist, and the flow reaches global routing, which does not yet
+route. In run r06 the floorplan's channels and gaps were too small for the
+buffer's wiring and 78,662 gcells overflowed, most of them over the macros.
+The channels and gaps are now set from that picture, and run r07 with them
+overflows in 11,378 gcells, now only where wires cross the middle macro row
+(picture below). No routed database, GDS or full sign-off run exists yet, and
+the RTL is not frozen, since the rest of the overflow points at the buffer's
+patch engines, which need an instance of their own or a narrower patch bus.
+The clock tree misses its insertion and skew targets, and the block is 56%
+above its planned size. The mutant check catches 25 of 30 mutants against a
+bar of 26, because the five survivors change nothing at the ports. Every miss
+that the sign-off command reports is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Input throughput | 4.0 bytes/cycle | 4.000 | bench `workload`, commit 2b6d82f |
 | First byte after last input | 2,000 cycles | 373 | bench `workload`, commit 2b6d82f |
 | RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | sign-off coverage, commit 2b6d82f |
-| Setup slack at placement, slow corner, func | >= -0.67 ns (trial) | +0.40 ns | r06, commit bb55174 |
-| Setup slack after the clock tree, slow corner, func | 0 | -0.11 ns (estimate) | r06 |
-| Cells as placed (taps, fill, decap excluded) | about 36,000 | 56,497 (miss) | r06 |
-| Utilization at the floorplan | 45% | 44.96% | r06 |
-| Clock insertion, skew (`clk`, slow corner) | 3.5 ns, 0.7 ns | 5.50 ns, 1.13 ns (miss) | r06 |
+| Setup slack at placement, slow corner, func | >= -0.67 ns (trial) | -0.07 ns | r07 |
+| Setup slack after the clock tree, slow corner, func | 0 | +0.04 ns (placement parasitics) | r07 |
+| Cells as placed (taps, fill, decap excluded) | about 36,000 | 56,154 (miss) | r07 |
+| Utilization at the floorplan | 45% | 44.96% | r06, r07 |
+| Clock insertion, skew (`clk`, slow corner) | 3.5 ns, 0.7 ns | 5.56 ns, 1.22 ns (miss) | r07 |
 | Idle standard-cell power | 15% of full load | 5.6% (estimate) | r06 |
 | Scan chains | 8 on clk, 1 on pclk, flushed | 8 x 1,120-1,121, 1 x 60, flush passes | r06 |
-| Global route | no overflow | 78,662 gcells (miss) | r06 |
+| Global route | no overflow | 11,378 gcells (miss) | r07 |
 | Static IR drop | 3% per rail | not measured yet | |
 
-Power figures rest on the typical-only SRAM model and on RTL activity, and
-are estimates.
+Run r06 is commit bb55174, and run r07 is commit 0dde826 with the channels,
+gaps and layer adjustments that the next commit makes the flow's own. Power
+figures rest on the typical-only SRAM model and on RTL activity, and are
+estimates.
 
-![Global-route congestion of run r06](doc/images/congestion.png)
+![Global-route congestion of run r07](doc/images/congestion.png)
 
 ## Tools
 
