@@ -74,6 +74,7 @@ Python 3 with pytest, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `make figures` | the figure scripts alone: utilization, placed cells, clock insertion and skew, idle power, scan flush, four-state reset simulation |
 | `make figure-tests` | the bad inputs on which each figure script must fail |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC), which need the routed database |
+| `make congestion-image` | a short global route of the clock-tree database and the congestion picture of every channel |
 | `make placed-image` | the placed layout picture, from the placed database |
 
 `build/` holds every generated file and is never committed. `make signoff`,
