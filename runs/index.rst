@@ -99,7 +99,7 @@ are estimates.
      - r06-scan-clock-tree-global-route.rst
    * - r07
      - 0dde826 with the r07 floorplan
-     - global route
+     - global route (stopped)
      - -0.07 ns placed, +0.04 ns after the tree
      - 0
      - met (tree repair)

@@ -134,3 +134,7 @@ middle of the array, far from the lanes that feed them. Wider gaps alone would
 take the east zone below the lanes' needs, so the next step is in the design:
 an instance of its own for each macro's patch engine, which the flow can hold
 beside its macro, or a narrower patch bus from the lanes.
+
+The flow's own global route of r07 ran 30 extra iterations without clearing
+the overflow, started another 30 with one clock net's non-default rule
+dropped, and was stopped, as in r06.
