@@ -469,9 +469,8 @@ buses between the lanes, the row path and the wrappers, and those set their
 heights: in the first global route (run r06), with read A at 80 um and write
 B at 120 um, they ran at 93% and 83% of their horizontal tracks and the
 route overflowed. Each wrapper's port and capture registers sit in its
-channels. Other logic is
-kept out of the channels by blockages, and the cross-array buses run through
-the read channels. The east zone and the slot east of macro 7 hold the column
+channels. Other logic is kept out of the channels by blockages, and the
+cross-array buses run through the channels between the rows. The east zone and the slot east of macro 7 hold the column
 lanes, the column solver, the drain and the output, with the column control
 and its mode select between the buffer banks on the solver's start path. The
 clock enters at the centre of the south edge.
