@@ -7,8 +7,11 @@ for, given on the command line and in copies of the hook scripts: channels of
 100, 170, 200 and 80 um south to north (from 110, 80, 120 and 80), 160 um
 between the macros of a row (from 80), and layer adjustments of 0.20, 0.20,
 0.05 and 0.05 on met1 to met4 (from 0.45, 0.35, 0.10 and 0.10). The run used
-NUM_CORES = 6, so placement may differ in detail from the committed flow,
-which now carries these settings at 8 threads.
+NUM_CORES = 6. The committed flow, which carries these settings since commit
+00ff2d5, was then run at 8 threads through the clock tree and gave the same
+placed cells and area, the same slack and hold buffers after the tree, the
+same clock figures and the same overflow (11,378 gcells), and ``make
+congestion-image`` redrew the committed picture unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -11,9 +11,9 @@ sky130hd with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 The picture shows the placed database of run r05 (commit 7f8919e): the three
 macro rows, the row path in the west zone and the column path in the east.
-The congestion picture further down is run r07's global route (commit
-0dde826 with the floorplan that is now committed), with the horizontal layers
-on the left and the vertical ones on the right.
+The congestion picture further down is run r07's global route (the flow of
+commit 00ff2d5), with the horizontal layers on the left and the vertical ones
+on the right.
 
 ## Status
 
@@ -46,8 +46,9 @@ that the sign-off command reports is listed in `signoff/pending`.
 | Global route | no overflow | 11,378 gcells (miss) | r07 |
 | Static IR drop | 3% per rail | not measured yet | |
 
-Run r06 is commit bb55174, and run r07 is commit 0dde826 with the channels,
-gaps and layer adjustments that the next commit makes the flow's own. Power
+Run r06 is commit bb55174. Run r07 is commit 0dde826 with the channels,
+gaps and layer adjustments that commit 00ff2d5 makes the flow's own, and the
+flow of 00ff2d5 repeats its figures exactly through the clock tree. Power
 figures rest on the typical-only SRAM model and on RTL activity, and are
 estimates.
 
