@@ -131,9 +131,11 @@ iterations on r07's clock-tree database and ``flow/congestion_image.py``, as
 ``make congestion-image`` runs them. The flow's own global route of r07 was
 started beside them; its outcome is at the end of this record.
 
-The remaining overflow comes from the same wiring as in r06: the buffer's
-patch engines and read-data multiplexers sit between the west zone and the
-middle of the array, far from the lanes that feed them. Wider gaps alone would
+The remaining overflow comes from the same wiring as in r06. Traced back
+through their buffers, the nets of the 400 gcells with the most overflow are
+the lanes' patch values (74 nets), the buffer's own logic (64) and the row
+path's patch values (22): the buffer's patch engines sit between the west
+zone and the middle of the array, far from the lanes that feed them. Wider gaps alone would
 take the east zone below the lanes' needs, so the next step is in the design:
 an instance of its own for each macro's patch engine, which the flow can hold
 beside its macro, or a narrower patch bus from the lanes.
