@@ -117,3 +117,10 @@ placed-image:
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def' | openroad -no_init -exit
 	RSD_DEF=$(FLOW_WORK)/3_place.def RSD_PNG=$(FLOW_ROOT)/doc/images/placed.png RSD_LEFS="$(FLOW_IMAGE_LEFS)" \
 	  klayout -zz -r $(FLOW_ROOT)/flow/layout_image.py
+
+# Layout picture of the routed design, with its signal wiring
+.PHONY: routed-image
+routed-image:
+	echo 'read_db $(FLOW_RESULTS)/6_final.odb; write_def $(FLOW_WORK)/6_final.def' | openroad -no_init -exit
+	RSD_DEF=$(FLOW_WORK)/6_final.def RSD_PNG=$(FLOW_ROOT)/doc/images/routed.png RSD_LEFS="$(FLOW_IMAGE_LEFS)" RSD_WIRES=1 \
+	  klayout -zz -r $(FLOW_ROOT)/flow/layout_image.py

@@ -113,3 +113,31 @@ foreach {name x1 y1 x2 y2} $channels {
   create_blockage -region [list $x1 $y1 $x2 $y2] -soft
   puts [format "macros: soft blockage %-7s (%.1f, %.1f) to (%.1f, %.1f)" $name $x1 $y1 $x2 $y2]
 }
+
+# Keep logic out of the gaps between the macros of a row as well, but for a
+# band at each macro's side pins. In run r07 the placer filled these gaps with
+# the buffer's multiplexers and the lanes' logic, and their own local nets
+# (1,101 of the 1,751 nets with upright wires in the gap between macros 3 and
+# 4, and most of the lanes' nets in the gap between macros 4 and 5) ran the
+# gaps over their tracks; the gaps are for the wires that cross the rows.
+foreach row $rows row_bottom $row_bottoms row_top $row_tops {
+  set members [lindex $row 0]
+  set boxes {}
+  foreach index $members {
+    set box [[dict get $srams $index] getBBox]
+    lappend boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+  set boxes [lsort -real -index 0 $boxes]
+  for {set i 0} {$i + 1 < [llength $boxes]} {incr i} {
+    set x1 [expr {[lindex $boxes $i 1] + $halo_x + $band}]
+    set x2 [expr {[lindex $boxes [expr {$i + 1}] 0] - $halo_x - $band}]
+    set y1 [expr {max($core_bottom, $row_bottom - $halo_y - $band)}]
+    set y2 [expr {min($core_top, $row_top + $halo_y + $band)}]
+    if {$x2 - $x1 < 1} {
+      utl::error FLW 914 "macros: no room for a gap blockage between SRAMs [lrange $members $i [expr {$i + 1}]]"
+    }
+    create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+    puts [format "macros: soft blockage gap %d-%d (%.1f, %.1f) to (%.1f, %.1f)" \
+      [lindex $members $i] [lindex $members [expr {$i + 1}]] $x1 $y1 $x2 $y2]
+  }
+}

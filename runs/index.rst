@@ -108,3 +108,14 @@ are estimates.
      - 56,154
      - 705,892 um2
      - r07-channels-from-global-route.rst
+   * - r08
+     - 5437178 with the gap blockages of the commit that records it
+     - global route (stopped)
+     - -0.40 ns after the tree
+     - -0.40 ns
+     - met (tree repair)
+     - 4,326 gcells (two-iteration route); about 270 to 320 in the flow's route
+     - not run
+     - 57,202
+     - 720,480 um2
+     - r08-gap-blockages.rst

@@ -60,7 +60,7 @@ to the channel above row 1 cross macros 3, 4 and 5 and fill gaps 3-4 and 4-5
 (102% and 91% of their vertical tracks), while the west and east zones beside
 row 1 use 21% and 13% of theirs.
 
-.. image:: ../doc/images/congestion.png
+.. image:: ../doc/images/congestion_r07.png
 
 .. list-table::
    :header-rows: 1

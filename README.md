@@ -52,7 +52,7 @@ flow of 00ff2d5 repeats its figures exactly through the clock tree. Power
 figures rest on the typical-only SRAM model and on RTL activity, and are
 estimates.
 
-![Global-route congestion of run r07](doc/images/congestion.png)
+![Global-route congestion of run r07](doc/images/congestion_r07.png)
 
 ## Tools
 
