@@ -49,7 +49,11 @@ export RSD_CORE_ASPECT = 1.4
 export PRE_FLOORPLAN_TCL = $(RSD_FLOW_DIR)/core_area.tcl
 export POST_FLOORPLAN_TCL = $(RSD_FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(RSD_FLOW_DIR)/macros.tcl
-export RSD_MACRO_HALO = 8 8
+# Halos of 20 um leave room for wires along the macro edges and round their
+# corners: in run r08, with 8 um, the global route kept overflowing where
+# the port 0 address and control wires of macros 3 and 6 turned round their
+# west corners between the west zone and the pin bands
+export RSD_MACRO_HALO = 20 20
 export MACRO_PLACE_HALO = $(RSD_MACRO_HALO)
 export RSD_WEST_ZONE = 330
 # Gaps between the macros of a row: 80 um ran at 110-118% of the vertical
@@ -63,7 +67,10 @@ export MAX_ROUTING_LAYER = met4
 export HOLD_SLACK_MARGIN = 0.15
 
 # Placement
-export PLACE_DENSITY = 0.50
+# In run r08 the buffer's and the lanes' logic packed to the target density
+# of 0.50 at the west end of the channel between rows 1 and 2 (1,706 nets in
+# 170 x 220 um), and the global route overflowed there
+export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(RSD_FLOW_DIR)/pins.tcl
 export PRE_RESIZE_TCL = $(RSD_FLOW_DIR)/sram_drivers.tcl
@@ -78,6 +85,9 @@ export RSD_CORE_CHAINS = 8
 export RSD_SCAN_BAND = 40
 export RSD_GATE_OFFSET = 20
 export RSD_CLOCK_ROOT_CELL = sky130_fd_sc_hd__clkbuf_16
+# Sink clusters of up to 100 um: on run r07's placement the tree's insertion
+# fell from 5.56 to 5.25 ns (skew 1.22 to 1.20 ns) against the default 50 um
+export CTS_CLUSTER_DIAMETER = 100
 export POST_CTS_TCL = $(RSD_FLOW_DIR)/post_cts.tcl
 
 # Global route

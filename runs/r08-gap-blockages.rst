@@ -51,7 +51,7 @@ figures and is withdrawn here; the RTL was not changed.
      - about 270 to 320 gcells over from its 10th to its 25th extra
        iteration; stopped during the third set of 30
 
-.. image:: ../doc/images/congestion.png
+.. image:: ../doc/images/congestion_r08.png
 
 The gaps now run at 44 to 52% of their vertical tracks (81 to 102% in r07) and
 no gap overflows. In the short route most of what remains lies over the
