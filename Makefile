@@ -68,6 +68,7 @@ figures:
 # Bad inputs that each figure script must fail on
 figure-tests:
 	$(PYTHON) tests/cases/floorplan_flipped_macro.py
+	$(PYTHON) tests/cases/floorplan_open_gap.py
 	$(PYTHON) tests/cases/figures_extra_cells.py
 	$(PYTHON) tests/cases/clock_tree_late_sink.py --odb $(FIGURE_ODB)
 	$(PYTHON) scripts/scan_flush.py $(FIGURE_ODB) --cut-chain 3

@@ -207,7 +207,22 @@ def check(arguments):
             in_halo += 1
     report.figure("cells_in_macro_halos", in_halo, 0, in_halo == 0)
     soft = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages() if blockage.isSoft()]
-    report.figure("soft_channel_blockages", len(soft), 4, len(soft) == 4)
+    # Four channels between and beside the rows, and the five gaps between
+    # the macros of a row, each blocked over the macros' full height
+    report.figure("soft_blockages", len(soft), 9, len(soft) == 9)
+    uncovered = []
+    for first, second in ((0, 1), (1, 2), (3, 4), (4, 5), (6, 7)):
+        if first not in boxes or second not in boxes:
+            uncovered.append(f"{first}-{second}")
+            continue
+        left, right = boxes[first][2], boxes[second][0]
+        bottom = max(boxes[first][1], boxes[second][1])
+        top = min(boxes[first][3], boxes[second][3])
+        if not any(left < region[0] < region[2] < right and region[1] <= bottom and region[3] >= top for region in soft):
+            uncovered.append(f"{first}-{second}")
+    report.figure("gaps_without_blockage", len(uncovered), 0, not uncovered)
+    if uncovered:
+        report.note(f"gaps without a soft blockage over the macros' height: {', '.join(uncovered)}")
     for number, region in enumerate(soft):
         region_area = (region[2] - region[0]) * (region[3] - region[1])
         used = sum(overlap(box, region) for box in cell_boxes)
