@@ -77,8 +77,9 @@ that covers it.
      - Two columns of four macros and five channels are taller than the core.
      - high
      - Three unrotated rows of three, three and two macros.
-     - floorplan run (legal macros), global route without overflow (not
-       reached: 11,378 gcells still overflow in run r07, over row 1)
+     - floorplan run (legal macros), and the global route of run r09, the
+       first without overflow (r07 and r08 overflowed until the gaps and
+       halos were kept for wires)
    * - DR-9
      - With five to seven lanes, a lane that holds a column for 60 cycles
        cannot take one every 8 x COLUMN_LANES cycles, and input stalls.
@@ -98,7 +99,10 @@ that covers it.
      - global-route congestion picture of each channel (run r06): the read
        channel between rows 0 and 1 is the fullest (93% mean) and the 80 um
        gaps and channels overflow; run r07 with the new heights and gaps
-       takes the overflow from 78,662 to 11,378 gcells
+       takes the overflow from 78,662 to 11,378 gcells, r08 keeps logic out
+       of the gaps, and r09 with 20 um halos routes without overflow; its
+       picture shows the channels between the rows at 44 and 45% of their
+       horizontal tracks
    * - R2-1
      - A column or row whose syndromes mislead the solver into a locator of
        lower degree than its length passes a degree-based check with eight

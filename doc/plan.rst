@@ -434,12 +434,17 @@ that holds the row path. Row 0 (south) holds macros 0 to 2, row 1 macros 3 to
 read sides face one read channel and two write sides face one write channel.
 About 160 um separate the macros of a row, for their side pins and for the
 wires that cross the rows (80 um gaps ran at 110 to 118% of their vertical
-tracks in run r06).
+tracks in run r06). The gaps are kept for wires: blockages keep logic out of
+them but for a band of 16 um at each macro's side pins, since in run r07 the
+placer filled them with the buffer's and the lanes' logic and its own nets
+overflowed them. Each macro has a halo of 20 um, which leaves room for the
+wires that turn round its corners (run r08 overflowed round the west corners
+of macros 3 and 6 with 8 um), and the placer aims at a density of 0.40.
 
-The die is 2,965.62 x 2,127.04 um and the core 2,945.38 x 2,105.28 um,
-inside a margin of about 10 um for the pins. The synthesized cells and the
-macros fill 45% of the core, and the placed cells with the macros 48% (run
-r06). The outline is fixed once the RTL is frozen.
+The die is 2,965.62 x 2,127.04 um (6.31 mm2) and the core 2,945.38 x
+2,105.28 um, inside a margin of about 10 um for the pins. The synthesized
+cells and the macros fill 45% of the core, and the placed cells with the
+macros 48% (runs r06 to r09). The RTL is frozen, and this outline with it.
 
 .. list-table::
    :header-rows: 1

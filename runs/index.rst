@@ -119,3 +119,14 @@ are estimates.
      - 57,202
      - 720,480 um2
      - r08-gap-blockages.rst
+   * - r09
+     - 103b47e
+     - GDS
+     - -0.03 ns after the tree, +0.03 ns after global routing
+     - see r09-signoff.rst
+     - met (tree and global-route repair)
+     - 0
+     - 0 (detailed route and antennas)
+     - 57,524 placed, 65,093 final (4,937 diodes)
+     - 722,145 um2 placed, 779,897 um2 routed
+     - r09-first-routed.rst

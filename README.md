@@ -7,52 +7,54 @@ bytes a cycle on a 75 MHz core clock, and hands the corrected user data to the
 buffer manager with a status word and reread requests. It is built flat in
 sky130hd with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed database of run r05 (commit 7f8919e): the three
-macro rows, the row path in the west zone and the column path in the east.
-The congestion picture further down is run r07's global route (the flow of
-commit 00ff2d5), with the horizontal layers on the left and the vertical ones
-on the right.
+The picture shows the routed database of run r09 (the flow of commit
+103b47e): the three macro rows, the row path in the west zone, the column
+path east of macro 7 and in the east zone, and the signal wiring. The
+congestion picture further down is r09's short global route, with the
+horizontal layers on the left and the vertical ones on the right.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, scan stitching and
-the clock tree exist, and the flow reaches global routing, which does not yet
-route. In run r06 the floorplan's channels and gaps were too small for the
-buffer's wiring and 78,662 gcells overflowed, most of them over the macros.
-The channels and gaps are now set from that picture, and run r07 with them
-overflows in 11,378 gcells, now only where wires cross the middle macro row
-(picture below). No routed database, GDS or full sign-off run exists yet, and
-the RTL is not frozen, since the rest of the overflow points at the buffer's
-patch engines, which need an instance of their own or a narrower patch bus.
-The clock tree misses its insertion and skew targets, and the block is 56%
-above its planned size. The mutant check catches 25 of 30 mutants against a
-bar of 26, because the five survivors change nothing at the ports. Every miss
-that the sign-off command reports is listed in `signoff/pending`.
+The design is **not signed off**. The flow reaches a routed database and a GDS (run r09). The full sign-off run on them had been started but had not ended at this commit; its verdict and misses will be recorded in `runs/` and `signoff/pending`.
+
+The RTL is frozen as of commit b5267b0, the last one that changed `rtl/`;
+the die outline in the plan is fixed with it. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+The flow routes: run r09 is the first global route without overflow, after
+r08 kept the gaps between the macros free of logic and r09 widened the macro
+halos to 20 um and lowered the placement density to 0.40. Detailed routing ends with no violation and no antenna violation, and the GDS is written. The clock
+tree misses its insertion and skew targets, and the block is 60% above its
+planned size (within the specification's ceiling). The mutant check catches
+25 of 30 mutants against a bar of 26, because the five survivors change
+nothing at the ports. Every miss that the sign-off command reports is listed
+in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Input throughput | 4.0 bytes/cycle | 4.000 | bench `workload`, commit 2b6d82f |
 | First byte after last input | 2,000 cycles | 373 | bench `workload`, commit 2b6d82f |
 | RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | sign-off coverage, commit 2b6d82f |
-| Setup slack at placement, slow corner, func | >= -0.67 ns (trial) | -0.07 ns | r07 |
-| Setup slack after the clock tree, slow corner, func | 0 | +0.04 ns (placement parasitics) | r07 |
-| Cells as placed (taps, fill, decap excluded) | about 36,000 | 56,154 (miss) | r07 |
-| Utilization at the floorplan | 45% | 44.96% | r06, r07 |
-| Clock insertion, skew (`clk`, slow corner) | 3.5 ns, 0.7 ns | 5.56 ns, 1.22 ns (miss) | r07 |
-| Idle standard-cell power | 15% of full load | 5.6% (estimate) | r06 |
-| Scan chains | 8 on clk, 1 on pclk, flushed | 8 x 1,120-1,121, 1 x 60, flush passes | r06 |
-| Global route | no overflow | 11,378 gcells (miss) | r07 |
-| Static IR drop | 3% per rail | not measured yet | |
+| Setup slack after the clock tree, slow corner, func | 0 | -0.03 ns (placement parasitics) | r09 |
+| Setup slack after global routing, slow corner, func | 0 | +0.03 ns (global-route parasitics) | r09 |
+| Cells as placed (taps, fill, decap excluded) | about 36,000 | 57,524 (miss) | r09 |
+| Utilization at the floorplan | 45% | 44.96% | r06 to r09 |
+| Utilization after routing (cells and macros over the core) | 70% | 49.29% | r09 |
+| Clock insertion, skew (`clk`, slow corner) | 3.5 ns, 0.7 ns | 5.34 ns, 1.57 ns (routed, the flow's extraction) (miss) | r09 |
+| Idle standard-cell power | 15% of full load | 5.1% (estimate) | r09 |
+| Scan chains | 8 on clk, 1 on pclk, flushed | 8 x 1,120-1,121, 1 x 60, flush passes | r09 |
+| Four-state reset simulation, final netlist | no unknown control output | pass | r09 |
+| Global route | no overflow | 0 | r09 |
+| Detailed route | no violation | 0 (router), 0 antenna | r09 |
+| Static IR drop | 3% per rail | see the sign-off run | r09 |
 
-Run r06 is commit bb55174. Run r07 is commit 0dde826 with the channels,
-gaps and layer adjustments that commit 00ff2d5 makes the flow's own, and the
-flow of 00ff2d5 repeats its figures exactly through the clock tree. Power
-figures rest on the typical-only SRAM model and on RTL activity, and are
+Run r09 is commit 103b47e, with the flow's settings of that commit at 8
+threads. Power figures rest on the typical-only SRAM model and are
 estimates.
 
-![Global-route congestion of run r07](doc/images/congestion_r07.png)
+![Global-route congestion of run r09](doc/images/congestion.png)
 
 ## Tools
 
@@ -77,10 +79,12 @@ Python 3 with pytest, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC), which need the routed database |
 | `make congestion-image` | a short global route of the clock-tree database and the congestion picture of every channel |
 | `make placed-image` | the placed layout picture, from the placed database |
+| `make routed-image` | the routed layout picture, from the final database |
 
 `build/` holds every generated file and is never committed. `make signoff`,
-`make figures` and `make handoff` need the routed database, which the flow
-does not reach yet.
+`make figures` and `make handoff` need the routed database, which `make
+finish` builds (about four hours at 8 threads from a clean
+checkout).
 
 ## Documents
 
