@@ -1,6 +1,11 @@
 Runs
 ====
 
+RTL freeze: the RTL is frozen as of commit b5267b0, the last commit that
+changed ``rtl/``, and runs r06 to r09 all build that RTL. The die outline in
+the plan is fixed with it. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit and its run record.
+
 Each row is one flow run. Timing is setup slack at the slow corner in func
 mode. Cells count standard cells in the database without taps, fill and decap.
 Figures that involve the SRAM macros rest on their typical-only Liberty and
