@@ -41,14 +41,14 @@ reason = "outside resets, each synchronized in its own domain; test_mode bypasse
 # The bridge's request, the core's acknowledge and the core's reset state
 [[crossing]]
 scheme = "synchroniser"
-from = ["*"]
+from = ["u_apb.request", "u_regs.acknowledge", "u_core_reset.*"]
 to = ["*u_*_sync*"]
 reason = "two-flop rsd_sync instances (u_request_sync, u_ack_sync, u_core_reset_sync), named u_*_sync"
 
 # Address, write data and read data held under the handshake
 [[crossing]]
 scheme = "qualified"
-from = ["*"]
+from = ["u_apb.request_*", "u_regs.response_*"]
 reason = "held by the bridge or the register file while the synchronized request or acknowledge selects it"
 
 # Inputs that the register map never reads
