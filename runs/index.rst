@@ -135,3 +135,6 @@ are estimates.
      - 57,524 placed, 65,093 final (4,937 diodes)
      - 722,145 um2 placed, 779,897 um2 routed
      - r09-first-routed.rst
+
+The first full sign-off run, on r09's routed database, is recorded in
+r09-signoff.rst.

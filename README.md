@@ -17,7 +17,16 @@ horizontal layers on the left and the vertical ones on the right.
 
 ## Status
 
-The design is **not signed off**. The flow reaches a routed database and a GDS (run r09). The full sign-off run on them had been started but had not ended at this commit; its verdict and misses will be recorded in `runs/` and `signoff/pending`.
+The design is **not signed off**. The flow reaches a routed database and a GDS (run r09). The first full
+sign-off run on them had not ended at this commit (see
+`runs/r09-signoff.rst`): of the 25 checks that had ended, structure and
+crossings failed on configuration faults, since corrected, and slack,
+electrical and clocks failed on the routed design: the buffer ports' clock
+gate's enable misses setup by 0.67 ns, 1,886 pins exceed the slew limit at
+the slow corner and 30 the capacitance limit, and two port registers and 26
+clock pins miss their clock targets. These call for an engineering change on
+the routed database, which is not written yet; each miss stands in
+`signoff/pending` with its figure.
 
 The RTL is frozen as of commit b5267b0, the last one that changed `rtl/`;
 the die outline in the plan is fixed with it. A later RTL change needs a
@@ -39,6 +48,8 @@ in `signoff/pending`.
 | RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | sign-off coverage, commit 2b6d82f |
 | Setup slack after the clock tree, slow corner, func | 0 | -0.03 ns (placement parasitics) | r09 |
 | Setup slack after global routing, slow corner, func | 0 | +0.03 ns (global-route parasitics) | r09 |
+| Setup slack after routing, slow corner, func (sign-off extraction) | 0 | -0.668 ns, 2 endpoints (miss) | r09 sign-off run |
+| Slew, capacitance after routing (sign-off) | Liberty and SDC limits | 1,886 and 30 pins over at the slow corner (miss) | r09 sign-off run |
 | Cells as placed (taps, fill, decap excluded) | about 36,000 | 57,524 (miss) | r09 |
 | Utilization at the floorplan | 45% | 44.96% | r06 to r09 |
 | Utilization after routing (cells and macros over the core) | 70% | 49.29% | r09 |
