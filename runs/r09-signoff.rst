@@ -4,10 +4,11 @@ r09: the first full sign-off run
 ``signoff run signoff/rsd.toml -j 12 --record`` (signoff 1.6d) on r09's
 final database and GDS, with the configuration of commit 786e4d4, both modes
 at the slow, typical and fast corners with the command's own extraction.
-The run had not ended when this record was committed: routing, ir, rtl, drc,
-lvs, goals, faults and record were still running or waiting (levels too), so there is no
-verdict yet and runs/signoff.csv was not written. The lines below are every
-check that had ended, 25 of 34.
+The run had not ended when this record was committed: the kit's DRC deck was
+running on the GDS, and rtl, lvs, levels, goals, faults and record were still
+running or waiting, so there is no verdict yet and runs/signoff.csv was not
+written. The lines below are every check that had ended, 27 of 34; routing
+(no open, short or router marker) and the static IR drop passed.
 
 The command's lines, as it printed them (long item lists cut):
 
@@ -81,6 +82,11 @@ The command's lines, as it printed them (long item lists cut):
            fail slew/func/tt_025C_1v80: 562.75 ps (at most 150), u_buffer/g_macro[6].u_sram/port1_read_data[2]$_DFF_P_/CLK; 26 of 9027 pins over
            fail slew/shift/tt_025C_1v80: 562.75 ps (at most 150), u_buffer/g_macro[6].u_sram/port1_read_data[2]$_DFF_P_/CLK; 26 of 9027 pins over
    PASS  sdc          23 of 23 items passed, 718 s
+   PASS  ir           2 of 2 items passed, 897 s
+           note: static, with ideal supplies: VSS over its 77 pin shapes on met5; VDD over its 77 pin shapes on met5
+   PASS  routing      6 of 6 items passed, 980 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
 Diagnosis of each failing class:
 

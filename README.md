@@ -19,7 +19,7 @@ horizontal layers on the left and the vertical ones on the right.
 
 The design is **not signed off**. The flow reaches a routed database and a GDS (run r09). The first full
 sign-off run on them had not ended at this commit (see
-`runs/r09-signoff.rst`): of the 25 checks that had ended, structure and
+`runs/r09-signoff.rst`): of the 27 checks that had ended, structure and
 crossings failed on configuration faults, since corrected, and slack,
 electrical and clocks failed on the routed design: the buffer ports' clock
 gate's enable misses setup by 0.67 ns, 1,886 pins exceed the slew limit at
@@ -59,7 +59,7 @@ in `signoff/pending`.
 | Four-state reset simulation, final netlist | no unknown control output | pass | r09 |
 | Global route | no overflow | 0 | r09 |
 | Detailed route | no violation | 0 (router), 0 antenna | r09 |
-| Static IR drop | 3% per rail | see the sign-off run | r09 |
+| Static IR drop | 3% per rail | 0.04% on VDD and on VSS (fed at every block pin; power from the typical-only SRAM model: estimate) | r09 sign-off run |
 
 Run r09 is commit 103b47e, with the flow's settings of that commit at 8
 threads. Power figures rest on the typical-only SRAM model and are
