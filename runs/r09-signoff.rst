@@ -4,11 +4,12 @@ r09: the first full sign-off run
 ``signoff run signoff/rsd.toml -j 12 --record`` (signoff 1.6d) on r09's
 final database and GDS, with the configuration of commit 786e4d4, both modes
 at the slow, typical and fast corners with the command's own extraction.
-The run had not ended when this record was committed: the kit's DRC deck was
-running on the GDS, and rtl, lvs, levels, goals, faults and record were still
-running or waiting, so there is no verdict yet and runs/signoff.csv was not
-written. The lines below are every check that had ended, 27 of 34; routing
-(no open, short or router marker) and the static IR drop passed.
+The run had not ended when this record was committed: the kit's DRC deck had
+run on the GDS for 20 minutes, and lvs, levels, goals, faults and record were
+still running or waiting, so there is no verdict yet and runs/signoff.csv was
+not written. The lines below are every check that had ended, 28 of 34;
+routing (no open, short or router marker), the static IR drop and the proof
+against the RTL passed.
 
 The command's lines, as it printed them (long item lists cut):
 
@@ -87,6 +88,10 @@ The command's lines, as it printed them (long item lists cut):
    PASS  routing      6 of 6 items passed, 980 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  rtl          7 of 7 items passed, 1456 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 4 more
+           note: not a full proof: 52 of 27671 compare points rest on 20000 random cycles (g_lane[0].u_lane.evaluator_sum[1], g_lane[0].u_lane.evaluator_sum[2],...
 
 Diagnosis of each failing class:
 

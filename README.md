@@ -19,7 +19,7 @@ horizontal layers on the left and the vertical ones on the right.
 
 The design is **not signed off**. The flow reaches a routed database and a GDS (run r09). The first full
 sign-off run on them had not ended at this commit (see
-`runs/r09-signoff.rst`): of the 27 checks that had ended, structure and
+`runs/r09-signoff.rst`): of the 28 checks that had ended, structure and
 crossings failed on configuration faults, since corrected, and slack,
 electrical and clocks failed on the routed design: the buffer ports' clock
 gate's enable misses setup by 0.67 ns, 1,886 pins exceed the slew limit at
