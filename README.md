@@ -17,16 +17,15 @@ horizontal layers on the left and the vertical ones on the right.
 
 ## Status
 
-The design is **not signed off**. The flow reaches a routed database and a GDS (run r09). The first full
-sign-off run on them had not ended at this commit (see
-`runs/r09-signoff.rst`): of the 28 checks that had ended, structure and
-crossings failed on configuration faults, since corrected, and slack,
-electrical and clocks failed on the routed design: the buffer ports' clock
-gate's enable misses setup by 0.67 ns, 1,886 pins exceed the slew limit at
-the slow corner and 30 the capacitance limit, and two port registers and 26
-clock pins miss their clock targets. These call for an engineering change on
-the routed database, which is not written yet; each miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The flow reaches a routed database and a
+GDS (run r09), and the full sign-off run on them (`runs/r09-signoff.rst`)
+ended with SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, antennas, IR
+drop and the proof against the RTL among them, and slack, electrical,
+clocks and mutants are open. The buffer ports' clock gate's enable misses
+setup by 0.67 ns, 1,886 pins exceed the slew limit at the slow corner and
+30 the capacitance limit, one port register and 26 clock pins miss their
+clock targets, and 25 of 30 mutants are caught against a bar of 26. Each
+miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen as of commit b5267b0, the last one that changed `rtl/`;
 the die outline in the plan is fixed with it. A later RTL change needs a
@@ -48,7 +47,7 @@ in `signoff/pending`.
 | RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | sign-off coverage, commit 2b6d82f |
 | Setup slack after the clock tree, slow corner, func | 0 | -0.03 ns (placement parasitics) | r09 |
 | Setup slack after global routing, slow corner, func | 0 | +0.03 ns (global-route parasitics) | r09 |
-| Setup slack after routing, slow corner, func (sign-off extraction) | 0 | -0.668 ns, 2 endpoints (miss) | r09 sign-off run |
+| Setup slack after routing, slow corner, func (sign-off extraction) | 0 | -0.668 ns, 2 endpoints (miss) | r09 sign-off run (commit cf7637a) |
 | Slew, capacitance after routing (sign-off) | Liberty and SDC limits | 1,886 and 30 pins over at the slow corner (miss) | r09 sign-off run |
 | Cells as placed (taps, fill, decap excluded) | about 36,000 | 57,524 (miss) | r09 |
 | Utilization at the floorplan | 45% | 44.96% | r06 to r09 |
