@@ -132,8 +132,8 @@ Diagnosis of each open class:
   antenna diodes added load after the last repair. The capacitance misses
   are the SRAMs' dout1 pins driving capture registers away from the read
   edge (52.35 fF against 27.56 fF at worst).
-- clocks: ``u_drain/out_valid`` is clocked 0.62 ns before the mean of the
-  clock's port registers (limit 0.5 ns), and 26 clock pins see more than
+- clocks: two of the 298 port registers of clk sit over 0.5 ns from
+  their mean clock arrival, ``u_drain/out_valid`` at worst, 0.62 ns early, and 26 clock pins see more than
   150 ps of slew at the typical corner, at worst 563 ps on macro 6's
   read-port capture registers. These are registers that the tree hung on
   fourth-level nets at the end of long wires.

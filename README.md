@@ -23,7 +23,7 @@ ended with SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, antennas, IR
 drop and the proof against the RTL among them, and slack, electrical,
 clocks and mutants are open. The buffer ports' clock gate's enable misses
 setup by 0.67 ns, 1,886 pins exceed the slew limit at the slow corner and
-30 the capacitance limit, one port register and 26 clock pins miss their
+30 the capacitance limit, two port registers and 26 clock pins miss their
 clock targets, and 25 of 30 mutants are caught against a bar of 26. Each
 miss stands in `signoff/pending` with its figure.
 
