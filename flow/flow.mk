@@ -9,7 +9,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	RSD_VIEWS=$(FLOW_VIEWS) NUM_CORES=8
 
-.PHONY: flow-views synth floorplan place cts grt route repair finish ci-place checks-test flow-clean
+.PHONY: flow-views synth floorplan place cts grt route finish ci-place checks-test flow-clean
 .PHONY: handoff handoff-sdc handoff-synth handoff-netlist handoff-gds handoff-abstract handoff-spef
 
 # ORFS rebuilds a stage only when one of its inputs is newer than the stage's
@@ -41,24 +41,7 @@ grt: flow-views
 route: flow-views
 	$(call FLOW_STAGE,route)
 
-# Repair after detailed routing, in place of the flow's density fill step,
-# which only copies the routed database on this platform. The flow's run
-# target hides the script's exit status, so the result is tested.
-repair: route
-	$(FLOW_STAMPS) restore
-	if [ ! $(FLOW_RESULTS)/5_4_repair.odb -nt $(FLOW_RESULTS)/5_route.odb ]; then \
-	  rm -f $(FLOW_RESULTS)/5_4_repair.odb && \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair && \
-	  test -f $(FLOW_RESULTS)/5_4_repair.odb; \
-	fi
-	if [ ! $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/5_4_repair.odb ]; then \
-	  rm -f $(FLOW_RESULTS)/6_1_fill.odb && \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route && \
-	  test -f $(FLOW_RESULTS)/6_1_fill.odb; \
-	fi
-	$(FLOW_STAMPS) record
-
-finish: repair
+finish: flow-views
 	$(call FLOW_STAGE,finish)
 
 # Through global placement, with the checks hook at the floorplan and after it

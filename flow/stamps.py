@@ -26,9 +26,7 @@ STAGES = [
     ("grt", ["5_1_grt.odb", "5_1_grt.sdc"],
      ["flow/global_route.tcl", "flow/antennas.tcl"]),
     ("route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"], []),
-    ("repair", ["5_4_repair.odb"], ["flow/repair.tcl", "flow/repair_report.tcl", "flow/split_or_gates.tcl", "flow/padding.tcl"]),
-    ("repair_route", ["6_1_fill.odb"], ["flow/repair_route.tcl"]),
-    ("finish", ["6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.gds"], []),
+    ("finish", ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.gds"], []),
 ]
 COMMON = ["flow/config.mk", "design.json"]
 
