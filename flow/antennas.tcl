@@ -1,4 +1,6 @@
-# Antenna repair after global routing
+# Repair and antenna repair after global routing
+
+source $::env(RSD_FLOW_DIR)/grt_repair.tcl
 
 # Repair with a 30% margin on the ratio. The stock repair, without margin, left
 # nets that failed again once detailed routing lengthened them.
