@@ -2,7 +2,7 @@ Runs
 ====
 
 RTL freeze: the RTL is frozen as of commit b5267b0, the last commit that
-changed ``rtl/``, and runs r06 to r09 all build that RTL. The die outline in
+changed ``rtl/``, and runs r06 to r10 all build that RTL. The die outline in
 the plan is fixed with it. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit and its run record.
 
@@ -135,6 +135,18 @@ are estimates.
      - 57,524 placed, 65,093 final (4,937 diodes)
      - 722,145 um2 placed, 779,897 um2 routed
      - r09-first-routed.rst
+   * - r10
+     - e01d893
+     - GDS, full sign-off run
+     - -0.03 ns after the tree, -0.106 ns after global routing, -0.973 ns at sign-off
+     - -1.901 ns at sign-off (3 endpoints)
+     - met at sign-off, both modes and all corners
+     - 0
+     - 0 (detailed route and antennas)
+     - 57,524 placed, 65,879 final (3,936 diodes)
+     - 722,145 um2 placed, 832,278 um2 routed
+     - r10-repair-at-global-route.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
-r09-signoff.rst.
+r09-signoff.rst. The sign-off run of r10 is recorded in
+r10-repair-at-global-route.rst.

@@ -9,23 +9,25 @@ sky130hd with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of run r09 (the flow of commit
-103b47e): the three macro rows, the row path in the west zone, the column
+The picture shows the routed database of run r10 (the flow of commit
+e01d893): the three macro rows, the row path in the west zone, the column
 path east of macro 7 and in the east zone, and the signal wiring. The
 congestion picture further down is r09's short global route, with the
 horizontal layers on the left and the vertical ones on the right.
 
 ## Status
 
-The design is **not signed off**. The flow reaches a routed database and a
-GDS (run r09), and the full sign-off run on them (`runs/r09-signoff.rst`)
-ended with SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, antennas, IR
-drop and the proof against the RTL among them, and slack, electrical,
-clocks and mutants are open. The buffer ports' clock gate's enable misses
-setup by 0.67 ns, 1,886 pins exceed the slew limit at the slow corner and
-30 the capacitance limit, two port registers and 26 clock pins miss their
-clock targets, and 25 of 30 mutants are caught against a bar of 26. Each
-miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The newest routed database and GDS are
+run r10's (commit e01d893), and the full sign-off run on them
+(`runs/r10-repair-at-global-route.rst`) ended with SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing,
+antennas, IR drop and the proof against the RTL among them, and slack,
+electrical, clocks and mutants are open. Against
+r09's run (`runs/r09-signoff.rst`), the repair that r10 added at global
+route took the pins over the slew limit at the slow corner from 1,886 to
+192, those over capacitance from 30 to 5 and the clock pins over the clock
+slew target from 26 to 7, and met the port skew; setup got worse, -0.973 ns
+at 3 endpoints against -0.668 ns at 2. 25 of 30 mutants are caught against
+a bar of 26. Each miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen as of commit b5267b0, the last one that changed `rtl/`;
 the die outline in the plan is fixed with it. A later RTL change needs a
@@ -33,7 +35,11 @@ reason from a report, a review or a failing test.
 
 The flow routes: run r09 is the first global route without overflow, after
 r08 kept the gaps between the macros free of logic and r09 widened the macro
-halos to 20 um and lowered the placement density to 0.40. Detailed routing ends with no violation and no antenna violation, and the GDS is written. The clock
+halos to 20 um and lowered the placement density to 0.40. Detailed routing
+ends with no violation and no antenna violation, and the GDS is written.
+Since r10 the flow's last repair, at global route, works with margins and is
+followed by the project's own step (`flow/grt_repair.tcl`); there is no
+repair after detailed routing. The clock
 tree misses its insertion and skew targets, and the block is 60% above its
 planned size (within the specification's ceiling). The mutant check catches
 25 of 30 mutants against a bar of 26, because the five survivors change
@@ -45,23 +51,25 @@ in `signoff/pending`.
 | Input throughput | 4.0 bytes/cycle | 4.000 | bench `workload`, commit 2b6d82f |
 | First byte after last input | 2,000 cycles | 373 | bench `workload`, commit 2b6d82f |
 | RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | sign-off coverage, commit 2b6d82f |
-| Setup slack after the clock tree, slow corner, func | 0 | -0.03 ns (placement parasitics) | r09 |
-| Setup slack after global routing, slow corner, func | 0 | +0.03 ns (global-route parasitics) | r09 |
-| Setup slack after routing, slow corner, func (sign-off extraction) | 0 | -0.668 ns, 2 endpoints (miss) | r09 sign-off run (commit cf7637a) |
-| Slew, capacitance after routing (sign-off) | Liberty and SDC limits | 1,886 and 30 pins over at the slow corner (miss) | r09 sign-off run |
-| Cells as placed (taps, fill, decap excluded) | about 36,000 | 57,524 (miss) | r09 |
+| Setup slack after the clock tree, slow corner, func | 0 | -0.03 ns (placement parasitics) | r09, r10 |
+| Setup slack after global routing, slow corner, func | 0 | -0.106 ns (global-route parasitics; r09: +0.03 ns) | r10 |
+| Setup slack after routing, slow corner, func (sign-off extraction) | 0 | -0.973 ns, 3 endpoints (miss; r09: -0.668 ns) | r10 sign-off run (commit e01d893) |
+| Slew, capacitance after routing (sign-off) | Liberty and SDC limits | 192 and 5 pins over at the slow corner (miss; r09: 1,886 and 30) | r10 sign-off run |
+| Clock slew at the typical corner (sign-off) | 150 ps | 262.79 ps, 7 of 9,027 clock pins over (miss; r09: 563 ps, 26 pins) | r10 sign-off run |
+| Port skew of `clk`'s port registers (sign-off) | 0.5 ns | met (r09: 0.62 ns) | r10 sign-off run |
+| Cells as placed (taps, fill, decap excluded) | about 36,000 | 57,524 (miss) | r09, r10 |
 | Utilization at the floorplan | 45% | 44.96% | r06 to r09 |
-| Utilization after routing (cells and macros over the core) | 70% | 49.29% | r09 |
-| Clock insertion, skew (`clk`, slow corner) | 3.5 ns, 0.7 ns | 5.34 ns, 1.57 ns (routed, the flow's extraction) (miss) | r09 |
-| Idle standard-cell power | 15% of full load | 5.1% (estimate) | r09 |
-| Scan chains | 8 on clk, 1 on pclk, flushed | 8 x 1,120-1,121, 1 x 60, flush passes | r09 |
-| Four-state reset simulation, final netlist | no unknown control output | pass | r09 |
-| Global route | no overflow | 0 | r09 |
-| Detailed route | no violation | 0 (router), 0 antenna | r09 |
-| Static IR drop | 3% per rail | 0.04% on VDD and on VSS (fed at every block pin; power from the typical-only SRAM model: estimate) | r09 sign-off run |
+| Utilization after routing (cells and macros over the core) | 70% | 50.13% | r10 |
+| Clock insertion, skew (`clk`, slow corner) | 3.5 ns, 0.7 ns | 5.36 ns, 1.39 ns (routed, the flow's extraction) (miss) | r10 |
+| Idle standard-cell power | 15% of full load | 4.9% (estimate) | r10 |
+| Scan chains | 8 on clk, 1 on pclk, flushed | 8 x 1,120-1,121, 1 x 60, flush passes | r10 |
+| Four-state reset simulation, final netlist | no unknown control output | pass | r10 |
+| Global route | no overflow | 0 | r10 |
+| Detailed route | no violation | 0 (router), 0 antenna | r10 |
+| Static IR drop | 3% per rail | 0.04% on VDD and on VSS (fed at every block pin; power from the typical-only SRAM model: estimate) | r10 sign-off run |
 
-Run r09 is commit 103b47e, with the flow's settings of that commit at 8
-threads. Power figures rest on the typical-only SRAM model and are
+Run r09 is commit 103b47e and run r10 commit e01d893, each with the flow's
+settings of its commit at 8 threads. Power figures rest on the typical-only SRAM model and are
 estimates.
 
 ![Global-route congestion of run r09](doc/images/congestion.png)
