@@ -4,8 +4,8 @@ r10: repair for sign-off's misses at global route
 Run of the flow of commit e01d893 at 8 threads, from synthesis through the
 GDS, on a new build folder. Synthesis, floorplan, placement and the clock
 tree are r09's settings and gave r09's placement (57,524 placed cells);
-the tree step's repair again left one setup endpoint. The changes are all in the
-global-route stage, the flow's last repair before detailed routing:
+the tree step's repair again left one setup endpoint. The changes are all
+in the global-route stage, the flow's last repair before detailed routing:
 
 - ``flow/global_route.tcl`` gives the flow's repair there margins of 40% on
   slew and 20% on capacitance and a setup margin of 0.3 ns.
@@ -35,7 +35,8 @@ destroyed. A full reroute after it would have doubled the routing time.
 Global route
 ------------
 
-The stage took 41 minutes, 31 of them in the flow's repair with the margins. Figures from the stage's log
+The stage took 41 minutes, 31 of them in the flow's repair with the
+margins. Figures from the stage's log
 (``5_1_grt.log``, lines starting ``rsd repair:``), on global-route
 parasitics, with the counts of ``sta::max_slew_violation_count`` and
 ``sta::max_capacitance_violation_count`` over both corners:
@@ -73,7 +74,8 @@ parasitics, with the counts of ``sta::max_slew_violation_count`` and
   violations (with the margins), resized 6,719 cells and inserted 1,873
   buffers in 1,756 nets; it took 31 minutes (r09's, without margins: 218
   buffers and 180 resized cells). Its timing repair left one setup
-  endpoint, the buffer gate's enable, and added 305 hold buffers.
+  endpoint (total negative slack equal to the worst) and added 305 hold
+  buffers.
 - Clock pins at the slow corner: 176 at 0.05 to 0.10 ns, 1,352 at 0.10 to
   0.15, 3,835 at 0.15 to 0.20, 3,642 at 0.20 to 0.25, and 26 apart from
   them at 0.25 to 0.55 ns, each a register on a level-4 net or a drain
@@ -100,17 +102,18 @@ again at 4 threads) gave the buffer gate's enable at -0.337 ns. Its path
 leaves ``u_buffer/g_macro[0].u_sram/port0_idle`` 5.0 ns into the tree and
 crosses the die to the gate beside the clock root (1.1 ns into the tree)
 through an or4_4 of 1.15 ns, which was not split, and four buffers of 1.58
-ns on the wire. The 60 slew pins are antenna diodes and buffers on two nets
-of ``u_buffer`` (up to 1.09 ns), and the row clock's level-3 nets, whose
+ns on the wire. The pins over the slew limit in that
+look, after the antenna repair, were antenna diodes and buffers on two
+nets of ``u_buffer`` (up to 1.09 ns), and the row clock's level-3 nets, whose
 leaf buffers and macro clock pins see 0.84 to 0.94 ns: the tree builder does
 not repair its own nets for slew.
 
 Detailed routing and finish
 ---------------------------
 
-Detailed routing ended with no violation after 13 iterations (57 minutes;
+Detailed routing ended with no violation after 14 iterations (57 minutes;
 50,103, 27,735 and 25,335 violations in the first three). Its antenna check
-then found 113 nets over the ratio; the flow added 158 diodes and rerouted,
+then found 113 antenna violations; the flow added 158 diodes and rerouted,
 and two more rounds (2 and 1 nets) ended with none. The route stage took
 84 minutes and the finish stage 6. With synthesis to the tree (27 minutes)
 and global route (41), the run took about 2 h 40 min, the first try of the

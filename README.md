@@ -101,8 +101,8 @@ Python 3 with pytest, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 
 `build/` holds every generated file and is never committed. `make signoff`,
 `make figures` and `make handoff` need the routed database, which `make
-finish` builds (about four hours at 8 threads from a clean
-checkout).
+finish` builds from a clean checkout at 8 threads (about four hours in r09,
+2 h 40 min in r10).
 
 ## Documents
 
