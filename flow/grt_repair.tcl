@@ -63,7 +63,9 @@ dict for {net pins} $slow_sinks {
 
 # Delay the clock of stream port registers that the tree reaches early,
 # since port skew is held to 0.5 ns around their mean. In run r09
-# u_drain/out_valid was clocked 0.62 ns early.
+# u_drain/out_valid was clocked 0.62 ns early. Every startpoint of an output
+# is taken, since in run r11 eight per output missed 16 of sign-off's 298 port
+# registers, among them u_drain/skid_count[2] at 0.72 ns early.
 set port_clocks [dict create]
 set inputs [get_ports {in_data* in_valid in_first in_sds* out_ready rr_ack}]
 set outputs [get_ports {in_ready out_data* out_valid out_first out_last sts_* rr_req rr_sds*}]
@@ -71,7 +73,7 @@ set pins {}
 foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
   lappend pins [get_property $path endpoint]
 }
-foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
   lappend pins [get_property $path startpoint]
 }
 foreach pin $pins {
@@ -100,19 +102,30 @@ set arrivals [lsort -real -index 1 $arrivals]
 foreach entry [concat [lrange $arrivals 0 2] [lrange $arrivals end-2 end]] {
   puts "rsd repair: port register [lindex $entry 0] clocked at [format %.3f [lindex $entry 1]] ns"
 }
+# Add a clkbuf_2 in front of each register still 0.3 ns early, in up to
+# three rounds, since one buffer delays a single clock pin by about 0.25 ns at
+# the slow corner.
 set index 0
-dict for {name pin} $port_clocks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival < $mean - 0.35} {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-      -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
-      -buffer_name port_skew_buffer_$index -net_name port_skew_net_$index
-    puts "rsd repair: delayed the clock of $name, at [format %.3f $arrival] ns"
-    incr index
-  } elseif {$arrival > $mean + 0.35} {
-    puts "rsd repair: $name is clocked late, at [format %.3f $arrival] ns"
+for {set round 1} {$round <= 3} {incr round} {
+  set delayed 0
+  dict for {name pin} $port_clocks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $mean - 0.3} {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
+        -buffer_name port_skew_buffer_$index -net_name port_skew_net_$index
+      puts "rsd repair: round $round: delayed the clock of $name, at [format %.3f $arrival] ns"
+      incr index
+      incr delayed
+    } elseif {$round == 1 && $arrival > $mean + 0.35} {
+      puts "rsd repair: $name is clocked late, at [format %.3f $arrival] ns"
+    }
   }
+  if {$delayed == 0} {
+    break
+  }
+  estimate_parasitics -global_routing
 }
 
 # Buffer test_mode's net and repair it with the rest. The flow's SDC holds

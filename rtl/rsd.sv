@@ -232,6 +232,8 @@ module rsd #(
   logic drain_clock;
   logic row_enable;
   logic column_enable;
+  logic column_busy;
+  logic column_active;
   logic buffer_enable;
   logic drain_enable;
 
@@ -242,11 +244,31 @@ module rsd #(
                     | row_solver_busy
                     | row_chien_busy;
 
-  assign column_enable = core_reset
-                       | decode_valid
-                       | column_control_busy
+  // Register the column units' busy beside their gate
+  // The lanes' busy flags start at column clock leaves across the die, so
+  // the enable takes them a cycle late from a flop on the ungated clock. A
+  // lane only leaves idle on a start from the column control, and a unit
+  // only leaves idle on decode_valid, so both are registered with the busy
+  // flags and the gate never opens later than the units need.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      column_busy <= 1'b0;
+    end else begin
+      column_busy <= decode_valid
+                   | column_control_busy
+                   | column_solver_busy
+                   | (|lane_busy)
+                   | (|lane_start);
+    end
+  end
+
+  assign column_active = column_control_busy
                        | column_solver_busy
                        | (|lane_busy);
+
+  assign column_enable = core_reset
+                       | decode_valid
+                       | column_busy;
 
   // Register the buffer's busy beside its gate
   // The buffer predicts its busy a cycle ahead, so that the enable starts
@@ -285,6 +307,14 @@ module rsd #(
     .test_enable (test_mode),
     .gated_clock (column_clock)
   );
+
+  // Check that no column unit is busy behind its gate
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (column_enable || test_mode || !column_active)
+        else $error("rsd: column unit busy while its clock gate is closed");
+    end
+  end
 
   rsd_clock_gate u_buffer_gate (
     .clk         (clk),
