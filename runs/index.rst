@@ -158,6 +158,17 @@ are estimates.
      - 57,309 placed, 64,862 final (4,371 diodes)
      - 725,585 um2 placed, 806,973 um2 routed
      - r11-designed-clock-tree.rst
+   * - r11 T
+     - 7309dac (clock tree trial)
+     - global route
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r11-clock-tree-trial.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 and r11 are recorded in
