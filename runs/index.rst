@@ -159,7 +159,7 @@ are estimates.
      - 725,585 um2 placed, 806,973 um2 routed
      - r11-designed-clock-tree.rst
    * - r11 T
-     - 7309dac (clock tree trial)
+     - 7309dac (clock tree trials)
      - global route
      - not run
      - not run

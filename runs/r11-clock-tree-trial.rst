@@ -1,9 +1,9 @@
-r11 T: clock tree with a load budget per path, tried to global route
-====================================================================
+r11 T: clock tree trials, judged at global route
+================================================
 
-This trial built a second version of the designed clock tree on run r11's
-placement (flow commit 7309dac) and judged it at the clock tree stage and at
-global route, against the tree that run r11 kept. It did not go on to
+These trials built other versions of the designed clock tree on run r11's
+placement (flow commit 7309dac) and judged them at the clock tree stage and
+at global route, against the tree that run r11 kept. None went on to
 detailed routing, and the flow still builds the first version.
 
 The first version sizes each trunk, branch and tap net on its own. The trial
@@ -18,21 +18,33 @@ downsizing their buffers while their output slew stayed under 0.6 ns.
 
    * - Figure, slow corner
      - r11 tree
-     - Trial tree
+     - Budget per path
+     - r11 tree, detour estimate
+     - Budget per path, detour estimate
    * - Insertion delay at the tree stage
      - 3.912 ns
      - 3.330 ns
+     - 4.066 ns
+     - 3.381 ns
    * - Skew at the tree stage
      - 0.767 ns
      - 0.561 ns
+     - 0.972 ns
+     - 0.826 ns
    * - Insertion delay after global route
      - 4.026 ns
      - 3.900 ns
+     - 4.214 ns
+     - 3.847 ns
    * - Skew after global route
      - 0.867 ns
      - 1.096 ns
+     - 1.096 ns
+     - 1.028 ns
    * - Buffers in the tree of clk
      - 870
+     - 1,007
+     - 936
      - 1,007
 
 The tree stage's figures use placement parasitics; the global route figures
@@ -51,4 +63,19 @@ bounding-box estimate, is what turned the detour into skew. Both versions
 share the cause that design review CR-1 and CR-2 describe: the tree's load
 estimate does not see that the router takes a net round the macros.
 
-The trial's script was not kept. Run r12 keeps the r11 tree.
+The last two trials answer CR-2 directly. Each net's load estimate adds the
+wire that a route round a macro needs, where a connection from the net's
+driver to a pin crosses a macro from side to side (twice the distance to the
+macro's nearer end), and a branch group is judged from its branch buffer's
+place rather than from its taps alone. On the r11 tree this split the groups
+into 57 branches (24 before), each with a trunk buffer at its gate, so the
+gates' own loads grew and the tree became slower (4.214 ns). On the budgeted
+tree, which keeps four trunk buffers a gate, the estimate took 0.05 ns off
+the latest path at global route, but its early subtrees (the buffer clock's
+read-data flops beside macro 2 at 2.82 ns) stayed early, since the balancing
+can only shrink a buffer within its slew bound (CR-3).
+
+None of the four reaches 3.5 ns insertion or 0.7 ns skew after global
+route. The gates stand at the centre of the south edge, 3,600 um from the
+far corners, and every version spends more than 3 ns on that distance. The
+scripts of the trials were not kept, and run r12 keeps the r11 tree.
