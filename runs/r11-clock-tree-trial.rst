@@ -76,6 +76,5 @@ read-data flops beside macro 2 at 2.82 ns) stayed early, since the balancing
 can only shrink a buffer within its slew bound (CR-3).
 
 None of the four reaches 3.5 ns insertion or 0.7 ns skew after global
-route. The gates stand at the centre of the south edge, 3,600 um from the
-far corners, and every version spends more than 3 ns on that distance. The
-scripts of the trials were not kept, and run r12 keeps the r11 tree.
+route. The scripts of the trials were not kept, and run r12 keeps the r11
+tree.

@@ -17,8 +17,8 @@ RUN_SECONDS = 60
 
 # Edits that hold a clock gate open, each a pattern that must match exactly once
 MUTANTS = {
-    "column_busy": ("rtl/rsd_column_control.sv", r"\(bank_used != 2'b00\)", "1'b1",
-                    "column control's busy held high, so the column gate never closes"),
+    "column_busy": ("rtl/rsd.sv", r"column_busy <= decode_valid", "column_busy <= 1'b1 | decode_valid",
+                    "the column gate's busy register loaded high, so the column gate never closes"),
     "drain_gate": ("rtl/rsd.sv", r"\.enable(\s*)\(drain_enable\)", r".enable\1(1'b1)",
                    "the drain gate's enable tied high"),
     "drain_enable": ("rtl/rsd.sv", r"assign drain_enable = [^;]*;", "assign drain_enable = 1'b1;",
