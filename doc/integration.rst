@@ -7,6 +7,10 @@ the buffer manager, which takes the output stream on the east. APB and the
 reread handshake come from the north, and the clock, resets and test ports
 from the south.
 
+The figures in these notes come from run r11 (the flow of commit b9200d3, its
+sign-off run ``rsd-base`` and the views that ``make handoff`` wrote from its
+database) unless another run is named.
+
 Clocks and resets
 -----------------
 
@@ -17,6 +21,59 @@ synchronized inside the block, so the chip needs no reset synchronizer of its
 own for them. The block holds ``in_ready``, ``out_valid`` and ``rr_req`` low
 during its stretched core reset, and ``apb_pready`` low during its stretched
 APB reset.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks have their own trees inside the block, from the pin to every
+register and macro. When you build the chip's tree, treat ``clk`` and
+``pclk`` as sinks with the insertion delay below, so that the block's
+registers are clocked together with the registers that they talk to. The
+port budgets count from the mean arrival, which is therefore the figure to
+balance to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Earliest to latest in the timing model
+   * - clk
+     - ss_100C_1v60
+     - 3.267 ns
+     - 2.546 to 3.871 ns
+   * - clk
+     - tt_025C_1v80
+     - 1.816 ns
+     - 1.391 to 2.173 ns
+   * - clk
+     - ff_n40C_1v95
+     - 1.185 ns
+     - 0.915 to 1.386 ns
+   * - pclk
+     - ss_100C_1v60
+     - 0.582 ns
+     - 0.572 to 0.591 ns
+   * - pclk
+     - tt_025C_1v80
+     - 0.336 ns
+     - 0.331 to 0.341 ns
+   * - pclk
+     - ff_n40C_1v95
+     - 0.231 ns
+     - 0.227 to 0.235 ns
+
+Every figure is a rising edge from the clock pin, with the SDC's 5% derate.
+The mean arrivals are printed by the sessions that write the timing models
+and listed in the hand-off's manifest. The ranges are the models'
+``min_clock_tree_path`` and ``max_clock_tree_path``, which leave out the
+macros' clock pins. Sign-off reads its mean arrivals with a buf_4 driving
+each clock pin, as its SDC sets, and so gives 3.337 ns for ``clk`` and
+0.761 ns for ``pclk`` at ss_100C_1v60. On sign-off's slow-corner extraction,
+``make clock-tree`` reads a latest ``clk`` arrival of 4.138 ns with the
+macros counted, and a skew of 1.391 ns. Both are over the specification's
+3.5 ns and 0.7 ns (see Open items).
 
 Port timing
 -----------
@@ -39,8 +96,92 @@ Port budgets count from the mean clock arrival at the block's registers.
    * - scan_in, scan_out (shift, 25 MHz)
      - 10 ns each way
 
-Drive every input with a cell no stronger than sky130_fd_sc_hd__buf_4, and
-keep every output's load at or below 20 fF, as the block was timed that way.
+The block was signed off with every input driven by a
+sky130_fd_sc_hd__buf_4 and every output loaded with 20 fF. The timing models
+carry neither, so your own timing applies your drivers and loads.
+
+Pins
+----
+
+Every signal pin is on the die edge, on met3 on the west and east edges and
+on met2 on the north and south edges. ``rsd_pins.txt`` in the hand-off lists
+each pin with its edge, its order along the edge and its centre. The table
+gives the order along each edge, from south to north on the west and east
+edges and from west to east on the north and south edges. A bus is kept
+together in bit order, bit 0 first, at a pitch of 1.36 um on met3 and 0.92 um
+on met2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order along the edge (position of the first pin)
+   * - West (x = 0)
+     - 43
+     - in_sds[7:0] (y = 1,386.18 um), in_valid, in_ready, in_first,
+       in_data[31:0] (y = 1,723.46 um)
+   * - North (y = 2,127.04)
+     - 93
+     - rr_sds[7:0] (x = 2,538.51 um), rr_ack, rr_req, apb_pwdata[31:0],
+       apb_pwrite, apb_paddr[11:0], apb_penable, apb_psel, apb_pready,
+       apb_pslverr, presetn, apb_prdata[31:0], pclk (x = 2,887.19 um)
+   * - East (x = 2,966.54)
+     - 74
+     - out_data[31:0] (y = 545.70 um), out_first, out_last, out_valid,
+       out_ready, sts_sds[7:0], sts_corrected_columns[7:0],
+       sts_failed_columns[7:0], sts_erasure_mode, sts_fail,
+       sts_failed_rows[5:0], sts_corrected_rows[5:0] (y = 1,564.34 um)
+   * - South (y = 0)
+     - 22
+     - scan_in[8:0] (x = 2.07 um), scan_en, scan_out[8:0], test_mode,
+       clk (x = 1,483.27 um), rst_n (x = 2,594.63 um)
+
+The die is 2,966.54 x 2,127.04 um. The pins were placed from the floorplan
+(``flow/pins.tcl``), so they are the same in both revisions.
+
+Power and layers
+----------------
+
+The block's supplies are VDD and VSS, and its supply pins are its met5
+horizontal straps. Signals use met1 to met4 only, and met5 belongs to the
+chip grid. Inside the block, met1 rails are joined to met4 vertical straps
+(1.6 um wide at a pitch of 27.14 um), and those to the met5 straps. The SRAM
+macros take their supply (vccd1 and vssd1) from the met5 straps where these
+cross the macros' met4 rings.
+
+The chip grid must meet the block's met5 straps. Each rail has 77 straps,
+1.6 um wide, at a pitch of 27.2 um, running from x = 10.12 um to x = 2,956.42
+um. In block coordinates the strap centres are at these heights:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Centre of the first strap
+     - Centre of the last strap
+   * - VSS
+     - y = 24.48 um
+     - y = 2,091.68 um
+   * - VDD
+     - y = 38.08 um
+     - y = 2,105.28 um
+
+Continue the chip's met5 straps over the block on these tracks, or join them
+there, so that every strap is fed. Do not route other met5 over the block.
+
+IR drop
+~~~~~~~
+
+Sign-off analysed static IR drop with every met5 strap shape of each rail
+taken as an ideal supply, the typical corner, the activity of the bench's
+sustained workload (135.7 mW in all) and 4 mW for each SRAM. It found a
+drop of 0.71 mV (0.039%) on VDD and 0.689 mV (0.038%) on VSS, against the
+specification's 3% per rail. Because drops at the two levels add, the chip's
+share of the limit, up to the block's straps, is 3% less the block's 0.04%
+per rail. Note that the block's figure assumes each strap at its supply along
+its whole length. Where the chip grid feeds the straps at some points only,
+the drop along the straps counts in the chip's share.
 
 Test
 ----
@@ -50,19 +191,202 @@ are high, both clocks run at 25 MHz, every clock gate is open, and each reset
 synchronizer is bypassed so that ``rst_n`` and ``presetn`` control the resets
 directly. Chains 0 to 7 are on ``clk`` and chain 8 on ``pclk``.
 
-Power and layers
-----------------
+.. list-table::
+   :header-rows: 1
 
-The block's supplies are VDD and VSS on met5 horizontal straps, which are the
-chip grid's. Signals use met1 to met4 only, so you may route over the block on
-met5 alone. The SRAM macros take their supply from the block's met4 straps.
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 7
+     - clk
+     - 1,126 each, 1,127 in chain 3
+     - scan_in[0] to [7], scan_out[0] to [7]
+   * - 8
+     - pclk
+     - 60
+     - scan_in[8], scan_out[8]
 
-Views
------
+Every one of the 9,069 flops is a scan flop and in a chain, and no chain
+inverts. The SRAMs are in no chain. The figures come from ``make scan-flush``
+on r11's 6_final.odb, which also shifted a pattern through every chain. The
+chains were stitched by placement, so their order and lengths may differ in
+another run, and the ECO revision may add flops to them.
 
-``make handoff`` builds the views of the block: GDS, abstract LEF, Liberty at
-the slow and fast corners (each written in a session with one corner loaded),
-the netlist, SPEF at both corners, and the SDC of each mode.
+Timing views and corners
+------------------------
+
+``make handoff`` writes the views of each revision from its finished flow
+results, into ``build/handoff/base`` and ``build/handoff/eco``. Give
+``HANDOFF_VARIANT=base`` or ``HANDOFF_VARIANT=eco`` for one revision, and
+``HANDOFF_DIR`` for another folder. The target never runs a flow stage. It
+stops when the revision's 6_final.odb or 6_final.gds is missing, and when
+the check of its views fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Content
+   * - rsd.gds
+     - every
+     - the flow's final layout
+   * - rsd.lef
+     - every
+     - abstract with pins and obstructions on met1 to met4, VDD and VSS on met5
+   * - rsd_pins.txt
+     - every
+     - pin order by edge, and the supply straps
+   * - rsd.v
+     - every
+     - netlist without supplies, fill, decap and taps
+   * - rsd_power.v
+     - every
+     - netlist with supplies and every instance
+   * - rsd_func.sdc, rsd_shift.sdc
+     - every
+     - constraints of the functional and the scan shift mode
+   * - rsd_ss_100C_1v60.lib, .spef
+     - ss, 1.60 V, 100 C
+     - timing model, and parasitics from the max RC rules
+   * - rsd_tt_025C_1v80.lib, .spef
+     - tt, 1.80 V, 25 C
+     - timing model, and parasitics from the nominal RC rules
+   * - rsd_ff_n40C_1v95.lib, .spef
+     - ff, 1.95 V, -40 C
+     - timing model, and parasitics from the min RC rules
+   * - manifest.rst
+     - every
+     - each file with its checksum, the sign-off run and the flow commit
+
+Each timing model is written by OpenSTA's ``write_timing_model`` in a session
+that loads only its own corner. With several corners loaded, the fast model
+takes the slow corner's clock-to-output and hides hold misses at the top.
+With the slow corner loaded as well, r11's fast model gave ``out_valid``
+4.036 ns in place of 1.391 ns, and the check below failed on it.
+
+The session reads the corner's SPEF and ``flow/rsd_func.sdc`` with the clocks
+propagated, and with ``set_driving_cell`` and ``set_load`` taken out, since
+the model would otherwise count the input driver into every arc and the
+output load into every table. The models therefore describe the functional
+mode only. The shift mode has no model, and you time it at the chip with the
+netlist and SPEF.
+
+The SRAM has a typical Liberty model only, which is read at every corner, so
+timing through it is an estimate at the slow and the fast corner. The SDCs
+derate the SRAM's delays by 10% early and late.
+
+The SPEF files are extracted as sign-off extracts them: OpenROAD's extraction
+with the PDK's max, nominal and min rules and the kit's resistance of each
+via cut. The block is flat, and its instance and net names keep their module
+path with a slash (``g_lane\[1\]\.u_lane/net32143``), so the SPEF's divider
+is ``|``. OpenSTA reads the files onto ``rsd.v`` as they are, and at the chip
+with ``read_spef -path``. ``rsd.v`` keeps the antenna diodes, which the SPEF
+names.
+
+The SDCs are the block's own. They source the sign-off command's helper
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which finds the register
+nearest the mean clock arrival and takes it as the reference pin of every
+port budget. They time the block alone, so at the chip you use the timing
+models or the netlist with its SPEF instead.
+
+``make handoff`` checks the views of each revision before it writes the
+manifest, and ``make handoff-check-base`` runs the check alone. The check
+fails when any of these holds:
+
+- a view is missing or empty,
+- the abstract does not read back as a block of the die's size with every
+  signal port and VDD and VSS,
+- OpenSTA cannot read a model, or its cell lacks a port, or its nominal
+  temperature and voltage are not its corner's,
+- a clock-to-output or clock tree delay is not larger at the slow corner than
+  at the typical one, and at the typical than at the fast one,
+- the netlists do not hold the database's instances (all of them with
+  supplies, all but fill, decap and taps without), or ``rsd.v`` does not link,
+- OpenSTA cannot read a SPEF onto ``rsd.v``, or leaves a driver partly
+  annotated,
+- a SPEF differs from sign-off's extraction of the same revision, where that
+  sign-off run exists.
+
+On r11's views it passed. In the models, the clock-to-output delay of
+``out_valid`` at the smallest load is 4.010 ns at ss, 2.139 ns at tt and
+1.391 ns at ff. 7,113 drivers have no wire in every SPEF, mostly the unused
+``Q_N`` outputs of scan flops and the unread APB inputs.
+
+Revisions
+---------
+
+The block ships in two revisions, the base and the ECO revision. Their
+functional difference is given in the interface specification, section ECO
+revision: erasure-only decoding starts at three failed rows instead of five,
+a mixed column with ``2e + F`` above 6 fails, and ``MIXED_LIMIT_COUNT``
+counts such columns (it reads 0 in the base). The ports and the register map
+are the same.
+
+The ECO revision is made by a script on the base's routed database, which
+keeps the macros, the pins and the clock tree, and adds or moves at most 300
+cells. Its new flops join existing clock gate leaves and scan chains. The
+outline, the abstract's pins, the supply straps and the pin order are
+therefore the same, and you can place either revision in the same place. The
+GDS, the netlists, the SPEF and the timing models differ, and so may the
+lengths of the scan chains. Take every view from the same revision's
+hand-off folder.
+
+Its results are in ``build/flow/results/sky130hd/rsd/eco`` and its sign-off
+output in ``build/signoff/rsd-eco``. Neither exists yet for r11, so no ECO
+views have been written or checked. When they are, the manifest names the
+sign-off run that they belong to, or says that there is none.
+
+Open items
+----------
+
+The block is not signed off. Sign-off run ``rsd-base`` of r11 gave SIGNOFF
+OPEN, and these items stand on the pending list with their r11 figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r11 figure
+     - Limit
+     - What it means at the chip
+   * - setup, functional mode, ss_100C_1v60
+     - -0.028 ns at 1 of 25,670 endpoints
+     - 0
+     - an internal path to the column clock gate's enable
+   * - hold, both modes, ff_n40C_1v95
+     - -0.013 ns at 1 endpoint in each mode
+     - 0
+     - internal, from ``u_drain`` to a lane's scan data input
+   * - port skew of ``clk``, ss_100C_1v60
+     - 0.721 ns, 223 of 298 port registers over
+     - 0.5 ns
+     - port registers clocked up to 0.721 ns from the mean arrival, which the
+       models include
+   * - slew, ss_100C_1v60 and tt_025C_1v80
+     - 136 and 6 pins over, worst 1.511 ns
+     - 0.75 ns
+     - internal clock branch nets round the macros and long data nets
+   * - capacitance, every corner
+     - 1 pin, macro 5 ``dout0[18]`` at 51.52 fF
+     - 27.56 fF
+     - internal
+   * - clock insertion of ``clk``
+     - 4.138 ns
+     - 3.5 ns
+     - balance to the figures under Clock insertion delay
+   * - clock skew of ``clk``
+     - 1.391 ns
+     - 0.7 ns
+     - internal
+   * - mutants
+     - 25 of 30 caught
+     - 85%
+     - none (bench coverage)
+
+Besides these, the ECO revision has no results and no sign-off run yet, and
+the SRAM's timing at the slow and fast corners is an estimate.
 
 Layout figure scripts
 ---------------------

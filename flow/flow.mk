@@ -53,44 +53,83 @@ checks-test: flow-views
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/checks_test.tcl RUN_LOG_NAME_STEM=checks_test \
 	  RSD_TEST_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Hand-off views. Until the route and finish stages exist only the SDCs and
-# the synthesized netlist can be written. The rest is built from 6_final.odb:
-# GDS, routed netlist, abstract LEF, Liberty per corner (one session for each
-# corner, since a session with both gives the fast view the slow corner's
-# clock-to-output) and SPEF per corner (max RC for slow, min RC for fast).
-FLOW_HANDOFF = $(FLOW_WORK)/handoff
-FLOW_RCX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+# Hand-off views of each revision
+# These targets read finished results only and never run a flow stage, since
+# ORFS may rebuild the whole flow when file dates are off. A missing result
+# stops the target before anything is written.
+HANDOFF_VARIANT ?= base eco
+HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_RCX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+HANDOFF_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_RESULTS = $(FLOW_WORK)/results/sky130hd/rsd/$(1)
+HANDOFF_SIGNOFF = $(FLOW_ROOT)/build/signoff/rsd-$(1)/report.json
 
-handoff-sdc:
-	mkdir -p $(FLOW_HANDOFF)
-	cp $(FLOW_ROOT)/flow/rsd_func.sdc $(FLOW_ROOT)/flow/rsd_shift.sdc $(FLOW_HANDOFF)/
+# Extraction rules of each corner, as at sign-off
+HANDOFF_RC_ss_100C_1v60 = max
+HANDOFF_RC_tt_025C_1v80 = nom
+HANDOFF_RC_ff_n40C_1v95 = min
 
-handoff-synth: synth
-	mkdir -p $(FLOW_HANDOFF)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_HANDOFF)/rsd_synth.v
+# Check of the views of revision $(1)
+HANDOFF_CHECK = set -o pipefail; python3 $(FLOW_ROOT)/flow/handoff_check.py --dir $(HANDOFF_DIR)/$(1) \
+	--odb $(call HANDOFF_RESULTS,$(1))/6_final.odb --cell-lib $(HANDOFF_CELLS)ss_100C_1v60.lib \
+	--sram-lib $(HANDOFF_DIR)/$(1)/work/views/$(FLOW_SRAM)_TT_1p8V_25C.lib \
+	--signoff-parasitics $(FLOW_ROOT)/build/signoff/rsd-$(1)/parasitics 2>&1 | tee $(HANDOFF_DIR)/$(1)/work/check.log
 
-handoff-netlist: flow-views
-	$(FLOW_ORFS) $(FLOW_RESULTS)/6_final.v
-	mkdir -p $(FLOW_HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_HANDOFF)/rsd.v
+# Parasitics and timing model of revision $(1) at corner $(2)
+# The model's session loads this corner alone: with several corners loaded,
+# the fast model takes the slow corner's clock-to-output.
+define HANDOFF_CORNER
+@echo "handoff: $(1) $(2): extraction with the $(HANDOFF_RC_$(2)) rules"
+set -o pipefail; RSD_ODB=$(call HANDOFF_RESULTS,$(1))/6_final.odb RSD_RCX=$(HANDOFF_RCX).$(HANDOFF_RC_$(2)).calibre \
+  RSD_SPEF=$(HANDOFF_DIR)/$(1)/rsd_$(2).spef \
+  $(HANDOFF_OPENROAD) $(FLOW_ROOT)/flow/spef.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)/work/spef_$(2).log
+@echo "handoff: $(1) $(2): timing model"
+set -o pipefail; HANDOFF_CORNER=$(2) HANDOFF_ODB=$(call HANDOFF_RESULTS,$(1))/6_final.odb \
+  HANDOFF_LIBS="$(HANDOFF_CELLS)$(2).lib $(HANDOFF_DIR)/$(1)/work/views/$(FLOW_SRAM)_TT_1p8V_25C.lib" \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/rsd_$(2).spef HANDOFF_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc \
+  HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(1)/rsd_$(2).lib HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/rsd_$(2)_model.sdc \
+  $(HANDOFF_OPENROAD) $(FLOW_ROOT)/flow/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)/work/liberty_$(2).log
+test -s $(HANDOFF_DIR)/$(1)/rsd_$(2).lib
 
-handoff-gds: flow-views
-	$(FLOW_ORFS) gds
-	mkdir -p $(FLOW_HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/rsd.gds
+endef
 
-handoff-abstract: handoff-gds
-	$(FLOW_ORFS) do-generate_abstract CORNERS=slow
-	$(FLOW_ORFS) do-generate_abstract CORNERS=fast
-	cp $(FLOW_RESULTS)/rsd.lef $(FLOW_RESULTS)/rsd_slow.lib $(FLOW_RESULTS)/rsd_fast.lib $(FLOW_HANDOFF)/
+.PHONY: handoff handoff-base handoff-eco handoff-check-base handoff-check-eco
+handoff: $(addprefix handoff-,$(HANDOFF_VARIANT))
 
-handoff-spef: handoff-gds
-	RSD_ODB=$(FLOW_RESULTS)/6_final.odb RSD_RCX=$(FLOW_RCX).max.calibre RSD_SPEF=$(FLOW_HANDOFF)/rsd_slow.spef \
-	  openroad -no_init -exit $(FLOW_ROOT)/flow/spef.tcl
-	RSD_ODB=$(FLOW_RESULTS)/6_final.odb RSD_RCX=$(FLOW_RCX).min.calibre RSD_SPEF=$(FLOW_HANDOFF)/rsd_fast.spef \
-	  openroad -no_init -exit $(FLOW_ROOT)/flow/spef.tcl
+handoff-base handoff-eco: handoff-%:
+	$(if $(HANDOFF_DIR),,$(error HANDOFF_DIR is empty))
+	@echo "handoff: $* from $(call HANDOFF_RESULTS,$*) into $(HANDOFF_DIR)/$*"
+	@for file in $(call HANDOFF_RESULTS,$*)/6_final.odb $(call HANDOFF_RESULTS,$*)/6_final.gds; do \
+	  test -s $$file || { echo "handoff: $* has no $$file, so its views cannot be written" >&2; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)/$*
+	mkdir -p $(HANDOFF_DIR)/$*/work
 
-handoff: handoff-sdc handoff-synth handoff-netlist handoff-abstract handoff-spef
+# Copy the layout and the constraints
+	cp $(call HANDOFF_RESULTS,$*)/6_final.gds $(HANDOFF_DIR)/$*/rsd.gds
+	cp $(FLOW_ROOT)/flow/rsd_func.sdc $(FLOW_ROOT)/flow/rsd_shift.sdc $(HANDOFF_DIR)/$*/
+
+# Write the SRAM views, abstract, netlists and pin order
+	python3 $(FLOW_ROOT)/flow/views.py --out $(HANDOFF_DIR)/$*/work/views
+	set -o pipefail; HANDOFF_ODB=$(call HANDOFF_RESULTS,$*)/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/$* \
+	  $(HANDOFF_OPENROAD) $(FLOW_ROOT)/flow/handoff_layout.tcl 2>&1 | tee $(HANDOFF_DIR)/$*/work/layout.log
+
+# Write each corner's parasitics and timing model
+	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_CORNER,$*,$(corner)))
+
+# Check the views, then list them
+	$(call HANDOFF_CHECK,$*)
+	python3 $(FLOW_ROOT)/flow/handoff_manifest.py --variant $* --dir $(HANDOFF_DIR)/$* \
+	  --results $(call HANDOFF_RESULTS,$*) --report $(call HANDOFF_SIGNOFF,$*) \
+	  $(if $(filter base,$*),--stamp $(FLOW_WORK)/stamps/finish)
+	@echo "handoff: $* done in $(HANDOFF_DIR)/$*"
+
+# Check a revision's views against its database
+handoff-check-base handoff-check-eco: handoff-check-%:
+	$(call HANDOFF_CHECK,$*)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
