@@ -6,8 +6,7 @@ set stage_start [clock seconds]
 
 # Print the minutes since the start
 proc eco_step {label} {
-  set minutes [expr {([clock seconds] - $::stage_start) / 60.0}]
-  puts "eco: [format %6.1f $minutes] min: $label"
+  puts "eco: [format %6.1f [expr {([clock seconds] - $::stage_start) / 60.0}]] min: $label"
 }
 
 # Read the libraries and the routed database
@@ -15,22 +14,29 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RSD_ECO_INPUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RSD_FLOW_DIR)/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extract in a session of its own and read the parasitics
+# Extract a database in a session of its own
+# Extraction rewrites the wires of the database it runs on, and the detailed
+# router then stops on them (DRT-1010), so the database that is routed again
+# is never extracted here.
 proc eco_extract {odb label} {
   set stem $::env(OBJECTS_DIR)/5_4_eco_$label
   exec env RSD_ECO_EXTRACT_ODB=$odb RSD_ECO_EXTRACT_STEM=$stem $::env(OPENROAD_EXE) -no_init \
     -threads $::env(NUM_CORES) -exit $::env(RSD_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner ${stem}_$corner.spef
-  }
   eco_step "extracted the $label database"
+  return $stem
 }
 
-# Count the nets that the router would read as diagonal
-proc eco_wire_check {label} {
-  puts "eco: $label: [llength [eco_diagonal_nets [ord::get_db_block]]] nets with a diagonal segment"
+# Read the parasitics of each corner
+proc eco_read_parasitics {stem} {
+  foreach corner {slow fast} {
+    if {![file exists ${stem}_$corner.spef]} {
+      error "eco: no parasitics in ${stem}_$corner.spef"
+    }
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
 
 # Count the markers of a router report
@@ -46,27 +52,81 @@ proc eco_drc_count {report} {
   return $count
 }
 
-# Report slack and limit violations
+# Sort the nets over a slew or capacitance limit into clock and data nets
+# Clock nets belong to the tree and are only reported here.
+proc eco_limit_nets {report} {
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+  set nets [dict create data {} clock {} capacitance {}]
+  foreach item [eco_limit_pins $report] {
+    lassign $item check name
+
+    # Look the pin up through its instance, since a pattern misses bus bits
+    set split [string last / $name]
+    if {$split < 0} {
+      set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    } else {
+      set cell [get_cells -quiet [string map {[ \\[ ] \\]} [string range $name 0 $split-1]]]
+      set pin {}
+      foreach candidate [get_pins -quiet -of_objects $cell] {
+        if {[get_property $candidate lib_pin_name] eq [string range $name $split+1 end]} {
+          set pin $candidate
+        }
+      }
+    }
+    set net {}
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net eq ""} {
+      error "eco: no net found for $name in $report"
+    }
+    set kind [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? "clock" : "data"}]
+    if {[get_full_name $net] ni [dict get $nets $kind]} {
+      dict lappend nets $kind [get_full_name $net]
+    }
+    if {$kind eq "data" && $check eq "capacitance"} {
+      dict lappend nets capacitance [get_full_name $net]
+    }
+  }
+  return $nets
+}
+
+# Report slack at each corner and the nets over their limits
 proc eco_state {label} {
-  puts "eco: $label: setup WNS [format %.3f [sta::worst_slack -max]] ns,\
-    TNS [format %.3f [sta::total_negative_slack -max]] ns,\
-    hold WNS [format %.3f [sta::worst_slack -min]] ns,\
-    slew violations [sta::max_slew_violation_count],\
-    capacitance violations [sta::max_capacitance_violation_count],\
+  set nets [eco_limit_nets $::env(REPORTS_DIR)/5_4_eco_limits.rpt]
+  set state [dict create]
+  foreach corner {slow fast} {
+    dict set state setup_$corner [sta::worst_slack -max -scene $corner]
+    dict set state hold_$corner [sta::worst_slack -min -scene $corner]
+  }
+  dict set state tns [sta::total_negative_slack -max]
+  dict set state data_nets [llength [dict get $nets data]]
+  dict set state clock_nets [llength [dict get $nets clock]]
+  puts "eco: $label: setup WNS [format %.3f [dict get $state setup_slow]] ns slow,\
+    [format %.3f [dict get $state setup_fast]] ns fast, TNS [format %.3f [dict get $state tns]] ns,\
+    hold WNS [format %.3f [dict get $state hold_slow]] ns slow, [format %.3f [dict get $state hold_fast]] ns fast,\
+    nets over a slew or capacitance limit: [dict get $state data_nets] data, [dict get $state clock_nets] clock,\
     cells [llength [[ord::get_db_block] getInsts]]"
+  foreach name [lrange [dict get $nets data] 0 9] {
+    puts "eco: $label: data net over its limit: $name"
+  }
+  return $state
 }
 
 # Read the constraints of the functional mode
 # Read them after the parasitics, since the port budgets refer to the mean
 # clock arrival on the routed tree. Hold scan_en low as sign-off does, rather
 # than leave it free as the flow does.
-eco_extract $::env(RSD_ECO_INPUT) before
+eco_read_parasitics [eco_extract $::env(RSD_ECO_INPUT) before]
 unset -nocomplain ::env(RSD_SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(RSD_ECO_SDC)
 set_propagated_clock [all_clocks]
-eco_state "before repair"
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_limits_before.rpt
+set input_state [eco_state "before repair"]
+
+# Count the router's antenna violations, which the stage must not add to
+dict set input_state antennas [check_antennas]
+file copy -force $::env(REPORTS_DIR)/5_4_eco_limits.rpt $::env(REPORTS_DIR)/5_4_eco_limits_before.rpt
 
 # Record the placement and connections before repair
 remove_fillers
@@ -91,157 +151,103 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew and capacitance
+# Estimate changed nets from the incremental global route
+# Repair re-estimates each net that it changes from the source of the last
+# estimate. With the extraction alone as source, a new net had no wire at all
+# and a split net kept the wire of the whole old net, so buffers were sized
+# blind (run r11: a buf_1 left driving 1,381 um). The extraction is read again
+# over the estimate, so that only changed nets carry estimates.
 global_route -start_incremental
+estimate_parasitics -global_routing
+eco_read_parasitics $::env(OBJECTS_DIR)/5_4_eco_before
+eco_step "estimates from the global route"
+
+# Repair slew and capacitance on data nets
+# The margins allow for the error of the layer values on the nets that
+# repair changes. Every other net carries its extracted values.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
 repair_design_helper
 eco_state "after design repair"
 
-# Buffer the data nets still over their limits
-# repair_design sizes the buffering of a routed net on its own wire estimate,
-# which misses the detours of the routed wire, so it leaves most of these nets
-# alone. A net over its capacitance limit gets a buf_8 beside the driver,
-# which takes the load of the wire. A net over its slew limit gets one halfway
-# between the driver and its loads, since in a trial on run r10's database a
-# buf_8 at the driver of the longest nets still left 1.84 ns at their far loads.
-set limits_report $::env(REPORTS_DIR)/5_4_eco_limits_repair.rpt
-report_check_types -max_slew -max_capacitance -violators > $limits_report
-set data_nets [dict create]
-set clock_nets [dict create]
-set check slew
-set handle [open $limits_report]
-while {[gets $handle line] >= 0} {
-  if {[string match "max capacitance*" $line]} {
-    set check capacitance
-  }
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-
-  # Look the pin up through its instance, since a pattern misses bus bits
-  set split [string last / $name]
-  set cell [get_cells -quiet [string map {[ \\[ ] \\]} [string range $name 0 $split-1]]]
-  set pin {}
-  foreach item [get_pins -quiet -of_objects $cell] {
-    if {[get_property $item lib_pin_name] eq [string range $name $split+1 end]} {
-      set pin $item
-    }
-  }
-  if {$pin eq ""} {
-    puts "eco: $name is no instance pin, left alone"
-    continue
-  }
-  set net [get_nets -of_objects $pin]
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] eq "CLOCK"} {
-    dict set clock_nets [get_full_name $net] $db_net
-  } elseif {$check eq "capacitance" || ![dict exists $data_nets [get_full_name $net]]} {
-    dict set data_nets [get_full_name $net] [list $net $check]
+# Buffer the data nets that repair_design left over their limits
+# It leaves some long nets to macro pins alone (run r11: a buf_12 920 um from
+# an SRAM's din0[22]). A net over its slew limit gets a buf_8 halfway from the
+# driver to its loads, moved along that line off the macros, since the placer
+# would move a buffer on a macro far from its estimated place. A net over its
+# capacitance limit gets one beside the driver.
+set units [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
   }
 }
-close $handle
-
-# Return the centre of an instance pin in microns
+proc eco_off_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left - 5 && $x < $right + 5 && $y > $bottom - 5 && $y < $top + 5} {
+      return 0
+    }
+  }
+  return 1
+}
 proc eco_pin_center {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
 }
 set index 0
-dict for {name entry} $data_nets {
-  lassign $entry net check
+set limit_nets [eco_limit_nets $::env(REPORTS_DIR)/5_4_eco_limits.rpt]
+foreach name [dict get $limit_nets data] {
+  set net [get_nets $name]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || [llength $loads] == 0} {
     puts "eco: $name has no single cell driver, left alone"
     continue
   }
-  lassign [eco_pin_center $driver] x y
-  if {$check eq "slew"} {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set load_x 0.0
-    set load_y 0.0
-    foreach load $loads {
-      lassign [eco_pin_center $load] load_x_one load_y_one
-      set load_x [expr {$load_x + $load_x_one / [llength $loads]}]
-      set load_y [expr {$load_y + $load_y_one / [llength $loads]}]
-    }
-    set x [expr {($x + $load_x) / 2.0}]
-    set y [expr {($y + $load_y) / 2.0}]
+  lassign [eco_pin_center $driver] driver_x driver_y
+  set load_x 0.0
+  set load_y 0.0
+  foreach load $loads {
+    lassign [eco_pin_center $load] x y
+    set load_x [expr {$load_x + $x / [llength $loads]}]
+    set load_y [expr {$load_y + $y / [llength $loads]}]
   }
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -location [list $x $y] \
+  set location [list $driver_x $driver_y]
+  set fractions {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8}
+  if {$name in [dict get $limit_nets capacitance]} {
+    set fractions {}
+  }
+  foreach fraction $fractions {
+    set x [expr {$driver_x + $fraction * ($load_x - $driver_x)}]
+    set y [expr {$driver_y + $fraction * ($load_y - $driver_y)}]
+    if {[eco_off_macros $x $y]} {
+      set location [list $x $y]
+      break
+    }
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -location $location \
     -buffer_name eco_limit_buffer_$index -net_name eco_limit_net_$index
-  puts "eco: buffered $name for $check at ([format %.1f $x], [format %.1f $y]) um"
+  puts "eco: buffered $name at ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) um"
   incr index
 }
-eco_state "after buffering $index data nets"
-
-# Split each clock net over its limit between its driver and a copy of it
-# The tree's drivers are clkbuf_16 already, and a buffer in series would delay
-# the sinks behind it, so the copy is put in parallel beside the half of the
-# sinks that it takes over.
-proc eco_clone_clock_driver {net index} {
-  set block [ord::get_db_block]
-  set driver {}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
-    }
-  }
-  if {$driver eq "" || [llength $loads] < 2} {
-    puts "eco: [$net getName] has no cell driver or a single sink, left alone"
-    return
-  }
-  set inst [$driver getInst]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input $iterm
-    }
-  }
-
-  # Order the sinks along their wider spread and move the far half
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
-  set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
-
-  # Copy the driver and connect it
-  set clone [odb::dbInst_create $block [$inst getMaster] eco_clock_clone_$index]
-  set clone_net [odb::dbNet_create $block eco_clock_net_$index]
-  $clone_net setSigType CLOCK
-  [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
-  set x 0
-  set y 0
-  foreach load $moved {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $clone_net
-    incr x [lindex $load 1]
-    incr y [lindex $load 2]
-  }
-  $clone setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-  $clone setPlacementStatus PLACED
-  puts "eco: moved [llength $moved] of [llength $loads] sinks of [$net getName] to eco_clock_clone_$index"
+if {$index > 0} {
+  eco_state "after buffering $index data nets"
 }
-set index 0
-dict for {name net} $clock_nets {
-  eco_clone_clock_driver $net $index
-  incr index
-}
-eco_state "after splitting [dict size $clock_nets] clock nets"
 
 # Repair setup and hold
+# Hold is judged at the fast corner with its own parasitics. Untouched nets
+# keep their extracted values, so small margins suffice.
+set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_timing_helper -setup
 eco_state "after setup repair"
 repair_timing_helper -hold
 eco_state "after hold repair"
 eco_step "repaired"
-eco_wire_check "after repair"
 
 # Legalize only new and resized cells
 # Every cell that repair left alone is locked around the placer and placed
@@ -288,8 +294,13 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "eco: unrouted $unrouted nets"
-eco_wire_check "after legalization"
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+  }
+}
+puts "eco: unrouted $unrouted nets, $open_nets nets without wires in all"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 eco_step "routed the changed nets globally"
 
@@ -312,14 +323,16 @@ proc eco_detailed_route {label} {
 set violations [eco_detailed_route first]
 
 # Repair antennas until clean, up to three rounds
+# A margin of 10% on the ratio, as at global route, since each round costs a
+# whole detailed route: without it, one of six nets failed again in a second
+# round on run r11's database.
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
   incr round
-  eco_wire_check "before antenna round $round"
-  repair_antennas
+  repair_antennas -ratio_margin 10
   set violations [eco_detailed_route antenna_$round]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 
 # Fill and join the supplies
 filler_placement $::env(FILL_CELLS)
@@ -332,9 +345,27 @@ write_db $::env(RSD_ECO_OUTPUT)
 eco_step "wrote $::env(RSD_ECO_OUTPUT)"
 
 # Report on a fresh extraction
-eco_extract $::env(RSD_ECO_OUTPUT) after
-eco_state "after repair"
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_limits_after.rpt
+eco_read_parasitics [eco_extract $::env(RSD_ECO_OUTPUT) after]
+set output_state [eco_state "after repair"]
+file copy -force $::env(REPORTS_DIR)/5_4_eco_limits.rpt $::env(REPORTS_DIR)/5_4_eco_limits_after.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_setup_after.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_hold_after.rpt
+
+# Judge the result
+# A routing fault, or a figure worse than the input's, stops the flow, and
+# the database is renamed so that no later stage takes it.
+foreach key {setup_slow setup_fast hold_slow hold_fast} {
+  if {[dict get $output_state $key] < 0} {
+    puts "eco: $key slack still negative: [format %.3f [dict get $output_state $key]] ns"
+  }
+}
+if {[dict get $output_state data_nets] > 0} {
+  puts "eco: [dict get $output_state data_nets] data nets still over their limits"
+}
+set faults [eco_faults $input_state $output_state $violations $antennas]
+if {[llength $faults] > 0} {
+  file rename -force $::env(RSD_ECO_OUTPUT) [file rootname $::env(RSD_ECO_OUTPUT)]_failed.odb
+  error "eco: [join $faults {, }]"
+}
 puts "eco: detailed route left $violations violations after $round antenna rounds"
 eco_step "done"

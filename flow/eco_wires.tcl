@@ -1,4 +1,4 @@
-# Router wire checks
+# Post-route repair checks
 
 # Return the nets whose wire the detailed router reads as a diagonal segment.
 # Its reader ends a straight run at a turn only when the very next opcode is a
@@ -83,4 +83,57 @@ proc eco_diagonal_nets {block {limit 5}} {
     }
   }
   return $found
+}
+
+# Return the check and pin of each violator line of a limit report
+# A violator line that cannot be read stops the stage.
+proc eco_limit_pins {report} {
+  set pins {}
+  set check {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^max (slew|capacitance)$} [string trim $line] -> name]} {
+      set check $name
+    }
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trimright $line] -> name]} {
+      close $handle
+      error "eco: unreadable line in $report: $line"
+    }
+    if {$check eq ""} {
+      close $handle
+      error "eco: violator line before any check in $report: $line"
+    }
+    lappend pins [list $check $name]
+  }
+  close $handle
+  return $pins
+}
+
+# Return the faults of a repaired database against its input
+# Each state holds the worst slacks by corner and the count of data nets over
+# their limits. A routing fault, a slack below both zero and the input's, or
+# more data nets over their limits than before is a fault.
+proc eco_faults {input output violations antennas} {
+  set faults {}
+  if {![string is integer -strict $violations] || $violations > 0} {
+    lappend faults "router violations: $violations"
+  }
+  if {![dict exists $input antennas]} {
+    lappend faults "no antenna count of the input"
+  } elseif {![string is integer -strict $antennas] || $antennas > [dict get $input antennas]} {
+    lappend faults "antenna violations: $antennas, [dict get $input antennas] before"
+  }
+  foreach key {setup_slow setup_fast hold_slow hold_fast} {
+    set limit [expr {min(0.0, [dict get $input $key])}]
+    if {[dict get $output $key] < $limit} {
+      lappend faults "$key slack [format %.3f [dict get $output $key]] ns, below [format %.3f $limit] ns"
+    }
+  }
+  if {[dict get $output data_nets] > [dict get $input data_nets]} {
+    lappend faults "[dict get $output data_nets] data nets over their limits, [dict get $input data_nets] before"
+  }
+  return $faults
 }

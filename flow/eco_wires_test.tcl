@@ -1,4 +1,4 @@
-# Router wire check test
+# Post-route repair check test
 
 source [file join [file dirname [info script]] eco_wires.tcl]
 
@@ -58,6 +58,50 @@ foreach case $cases {
     incr failed
   }
 }
+
+# Check the limit report reader on a good and a bad report
+proc check {name seen expected} {
+  if {$seen eq $expected} {
+    puts "eco wires test: $name: pass"
+    incr ::passed
+  } else {
+    puts "eco wires test: $name: FAIL (got $seen, expected $expected)"
+    incr ::failed
+  }
+}
+set report [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] eco_wires_test_[pid].rpt]
+set handle [open $report w]
+puts $handle "max slew\n\nPin                                    Limit    Slew   Slack"
+puts $handle "u_buffer/g_macro\[4\].u_sram/u_macro/din0\[22\]    0.75    0.75   -0.00 (VIOLATED)"
+puts $handle "clkbuf_tap_buffer_12_clk/A              0.75    1.51   -0.76 (VIOLATED)"
+puts $handle "\nmax capacitance\n\nPin                                    Limit     Cap   Slack"
+puts $handle "wire44182/X                             0.08    0.35   -0.27 (VIOLATED)"
+close $handle
+check good_report [eco_limit_pins $report] \
+  {{slew {u_buffer/g_macro[4].u_sram/u_macro/din0[22]}} {slew clkbuf_tap_buffer_12_clk/A} {capacitance wire44182/X}}
+set handle [open $report a]
+puts $handle "u_buffer/long_name_split_over_lines"
+puts $handle "                                        0.75    0.80   -0.05 (VIOLATED)"
+close $handle
+check bad_report [catch {eco_limit_pins $report}] 1
+file delete $report
+
+# Check the judgement of a repaired database
+set input {setup_slow -0.028 setup_fast 4.307 hold_slow 0.117 hold_fast -0.013 data_nets 14 antennas 0}
+set good {setup_slow 0.207 setup_fast 4.306 hold_slow 0.190 hold_fast 0.050 data_nets 0}
+check good_result [llength [eco_faults $input $good 0 0]] 0
+check router_violations [llength [eco_faults $input $good 3 0]] 1
+check antenna_violations [llength [eco_faults $input $good 0 2]] 1
+check unread_count [llength [eco_faults $input $good {} 0]] 1
+check setup_worse [llength [eco_faults $input [dict replace $good setup_slow -2.759] 0 0]] 1
+check hold_worse [llength [eco_faults $input [dict replace $good hold_fast -0.095] 0 0]] 1
+check new_hold_miss [llength [eco_faults $input [dict replace $good hold_slow -0.001] 0 0]] 1
+check more_data_nets [llength [eco_faults $input [dict replace $good data_nets 15] 0 0]] 1
+check antennas_as_before [llength [eco_faults [dict replace $input antennas 3] $good 0 2]] 0
+check more_antennas [llength [eco_faults [dict replace $input antennas 3] $good 0 4]] 1
+check no_input_antennas [llength [eco_faults [dict remove $input antennas] $good 0 0]] 1
+check same_setup_miss [llength [eco_faults $input [dict replace $good setup_slow -0.028] 0 0]] 0
+
 puts "$passed passed, $failed failed"
 if {$failed} {
   exit 1

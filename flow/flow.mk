@@ -10,7 +10,6 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
 	RSD_VIEWS=$(FLOW_VIEWS) NUM_CORES=8
 
 .PHONY: flow-views synth floorplan place cts grt route finish ci-place checks-test flow-clean
-.PHONY: handoff handoff-sdc handoff-synth handoff-netlist handoff-gds handoff-abstract handoff-spef
 
 # ORFS rebuilds a stage only when one of its inputs is newer than the stage's
 # saved database, and sees no hook script. Stamps of each stage's committed
@@ -38,11 +37,18 @@ cts: flow-views
 grt: flow-views
 	$(call FLOW_STAGE,grt)
 
+# ORFS's detailed route and fill stop at 5_3_fillcell.odb. The post-route
+# repair then writes 5_route.odb and 5_route.sdc, which the finish stage reads
+# in place of ORFS's copies of the unrepaired database. The repair runs in a
+# make of its own, so that it sees the dates that the stamps have just set.
+FLOW_ROUTE = $(FLOW_ORFS) 5_3_fillcell && \
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk FLOW_WORK=$(FLOW_WORK) $(FLOW_RESULTS)/5_route.odb
+
 route: flow-views
-	$(call FLOW_STAGE,route)
+	$(FLOW_STAMPS) restore && $(FLOW_ROUTE) && $(FLOW_STAMPS) record
 
 finish: flow-views
-	$(call FLOW_STAGE,finish)
+	$(FLOW_STAMPS) restore && $(FLOW_ROUTE) && $(FLOW_ORFS) finish && $(FLOW_STAMPS) record
 
 # Through global placement, with the checks hook at the floorplan and after it
 ci-place: flow-views
@@ -183,14 +189,21 @@ clock-image:
 
 # Post-route repair on the routed database, with extraction as at sign-off:
 # repair, legalization of the changed cells, detailed route of the changed
-# nets, antenna repair and fill. It reads the router's filled database and
-# writes 5_4_eco_route.odb beside it; the finish stage does not take it yet.
+# nets, antenna repair and fill. The stage stops make when it fails, and its
+# database then keeps no name that a later stage reads.
 FLOW_ECO_CORES ?= 8
 FLOW_ECO_RESULT = $(FLOW_RESULTS)/5_4_eco_route.odb
 
-.PHONY: eco-route
-eco-route: route
+$(FLOW_ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -f $@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 	openroad -no_init -threads 1 -exit $(FLOW_ROOT)/flow/eco_wires_test.tcl
 	$(FLOW_ORFS) run NUM_CORES=$(FLOW_ECO_CORES) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
-	  RSD_ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb RSD_ECO_OUTPUT=$(FLOW_ECO_RESULT) \
-	  RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc
+	  RSD_ECO_INPUT=$< RSD_ECO_OUTPUT=$@ RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc
+	test -s $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_ECO_RESULT)
+	cp $< $@
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+
+.PHONY: eco-route
+eco-route: route
