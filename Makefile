@@ -99,12 +99,12 @@ clean: flow-clean
 # ECO revision's RTL and bench, patched onto copies of the base
 # Patches must apply exactly (no fuzz), so that a base change under a hunk
 # stops the build instead of landing the hunk in the wrong place. The copy's
-# design.json lists the patched files relative to the repository and adds
-# the bench's ECO test.
+# design.json lists the patched files relative to the repository. The bench's
+# ECO test (+test=mixed_limit) is an extra bench in signoff/rsd_eco.toml,
+# since design.json holds at most twelve runs and the base has twelve.
 ECO_WORK ?= build/eco
 ECO_RTL_PATCHES = eco/rtl.patch
 ECO_TB_PATCHES = eco/tb.patch
-ECO_TESTS = +test=mixed_limit
 
 .PHONY: eco-rtl
 eco-rtl:
@@ -116,8 +116,59 @@ eco-rtl:
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_WORK) < $$patch || exit 1; \
 	done
-	$(PYTHON) -c 'import json, os, sys; work = os.path.relpath(sys.argv[1], "."); design = json.load(open("design.json")); design["files"] = [os.path.join(work, f) for f in design["files"]]; design["bench"]["files"] = [os.path.join(work, f) for f in design["bench"]["files"]]; design["bench"]["plusargs"] += sys.argv[3:]; json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_WORK) $(ECO_WORK)/design.json $(ECO_TESTS)
+	$(PYTHON) -c 'import json, os, sys; work = os.path.relpath(sys.argv[1], "."); design = json.load(open("design.json")); design["files"] = [os.path.join(work, f) for f in design["files"]]; design["bench"]["files"] = [os.path.join(work, f) for f in design["bench"]["files"]]; json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_WORK) $(ECO_WORK)/design.json
 	@echo "eco-rtl: patched RTL in $(ECO_WORK)/rtl, bench in $(ECO_WORK)/tb"
+
+# ECO revision's layout, patched onto the base's routed database
+# Each stage is a file in the ECO variant's results and is rebuilt only when
+# an input is newer, so that make eco-flow starts again at the stage that
+# failed. The patch is computed from the resynthesized netlist against the
+# base's database, and carries only port and register names from one to the
+# other.
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/rsd/eco
+ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+ECO_BASE_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+ECO_CORES ?= 3
+ECO_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco RSD_DESIGN_JSON=$(abspath $(ECO_WORK))/design.json NUM_CORES=$(ECO_CORES)
+ECO_PATCH_ARGS = --synth $(ECO_RESULTS)/1_synth.odb --liberty $(ECO_LIBERTY) \
+	--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*'
+
+.PHONY: eco-synth eco-patch eco-layout eco-finish eco-check eco-scan eco-flow
+$(ECO_WORK)/design.json: $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES)
+	$(MAKE) --no-print-directory eco-rtl
+
+$(ECO_RESULTS)/1_synth.odb: $(ECO_WORK)/design.json | flow-views
+	$(ECO_ORFS) synth
+
+$(ECO_RESULTS)/eco_patch.tcl: $(ECO_RESULTS)/1_synth.odb $(ECO_BASE_ODB) eco/eco_patch.py
+	TMPDIR=/tmp openroad -python -no_init -exit $(FLOW_ROOT)/eco/eco_patch.py --base $(ECO_BASE_ODB) $(ECO_PATCH_ARGS) --out $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_patch.tcl eco/eco_flow.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_flow.tcl RUN_LOG_NAME_STEM=eco_layout \
+	  RSD_ECO_BASE=$(ECO_BASE_ODB) RSD_ECO_PATCH=$< RSD_ECO_OUTPUT=$@
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
+
+eco-synth: $(ECO_RESULTS)/1_synth.odb
+eco-patch: $(ECO_RESULTS)/eco_patch.tcl
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+eco-finish: $(ECO_RESULTS)/6_final.gds
+
+# Own checks of the ECO database: every register, macro input and output
+# against the resynthesized netlist on random values, and a scan flush
+# through every chain
+eco-check: eco-finish
+	TMPDIR=/tmp openroad -python -no_init -exit $(FLOW_ROOT)/eco/eco_patch.py --base $(ECO_RESULTS)/6_final.odb $(ECO_PATCH_ARGS) --check
+
+eco-scan: eco-finish
+	RSD_ODB=$(ECO_RESULTS)/6_final.odb RSD_NETLIST=$(ECO_RESULTS)/rsd_eco_final.v openroad -no_init -exit $(FLOW_ROOT)/eco/eco_netlist.tcl
+	$(PYTHON) scripts/scan_flush.py $(ECO_RESULTS)/rsd_eco_final.v
+
+eco-flow: eco-check eco-scan
 
 # Clock gate check for the gate mutants
 # The bench cannot see a gate held open, so each mutant copy must make the
