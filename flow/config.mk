@@ -44,8 +44,14 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS =
 
 # Floorplan
+# The core is fixed at the plan's 6,403 sites by 774 rows, the outline that
+# the synthesized area gave at 45% utilization and aspect 1.4 in runs r06 to
+# r09. Sizing it from each synthesis let the die grow with every RTL change
+# (run r12: 6,407 sites, over the specification's 6.31 mm2), so the script
+# now only checks that the synthesized cells and macros still fit.
+export RSD_CORE_SITES = 6403
+export RSD_CORE_ROWS = 774
 export RSD_CORE_UTILIZATION = 0.45
-export RSD_CORE_ASPECT = 1.4
 export PRE_FLOORPLAN_TCL = $(RSD_FLOW_DIR)/core_area.tcl
 export POST_FLOORPLAN_TCL = $(RSD_FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(RSD_FLOW_DIR)/macros.tcl

@@ -31,14 +31,18 @@ if {$site eq ""} {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Size the core and round it up to whole sites and rows
-set utilization $::env(RSD_CORE_UTILIZATION)
-set aspect $::env(RSD_CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set sites [expr {int(ceil(sqrt($core_area * $aspect) / $site_width))}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+# Check the fixed core against the synthesized area
+# A synthesis that needs more than a point over the planned utilization
+# stops the flow, rather than crowding the fixed core.
+set sites $::env(RSD_CORE_SITES)
+set rows $::env(RSD_CORE_ROWS)
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $::env(RSD_CORE_UTILIZATION) + 0.01} {
+  utl::error FLW 902 [format "core_area: synthesized cells and macros fill %.3f of the fixed core, over %.2f" \
+    $utilization [expr {$::env(RSD_CORE_UTILIZATION) + 0.01}]]
+}
 
 # Leave about 10 um between die and core for the pins
 set margin_x [expr {22 * $site_width}]
@@ -46,9 +50,9 @@ set margin_y [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-puts [format "core_area: cells %.0f um2, %d macros %.0f um2, utilization %.2f" $cell_area $macro_count $macro_area $utilization]
-puts [format "core_area: core %.0f um2 asked, %.2f x %.2f um (%d sites x %d rows) = %.0f um2, aspect %.3f" \
-  $core_area $core_width $core_height $sites $rows [expr {$core_width * $core_height}] [expr {$core_width / $core_height}]]
+puts [format "core_area: cells %.0f um2, %d macros %.0f um2, utilization %.3f" $cell_area $macro_count $macro_area $utilization]
+puts [format "core_area: core %.2f x %.2f um (%d sites x %d rows) = %.0f um2, aspect %.3f" \
+  $core_width $core_height $sites $rows [expr {$core_width * $core_height}] [expr {$core_width / $core_height}]]
 puts [format "core_area: die %.2f x %.2f um" $die_width $die_height]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -17,7 +17,8 @@ SIDES = {
 }
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 MAX_UTILIZATION_PCT = 68.0
-MAX_CORE_OVER_PCT = 1.0
+SITE_WIDTH_UM = 0.46
+ROW_HEIGHT_UM = 2.72
 MAX_CHANNEL_DENSITY_PCT = 30.0
 MAX_CLOCK_OFFSET_PCT = 1.0
 GRID_PITCH = 6.9
@@ -139,14 +140,15 @@ def check(arguments):
     if synthesized is None:
         report.figure("core_from_synthesis", "no synthesis report", arguments.synth_stat, False)
     else:
-        start = float(settings["RSD_CORE_UTILIZATION"])
-        wanted = synthesized / start
-        over = 100 * (core_area - wanted) / wanted
-        report.figure("core_start_utilization_pct", f"{100 * synthesized / core_area:.1f}")
-        report.figure("core_over_formula_pct", f"{over:.2f}", f"0 to {MAX_CORE_OVER_PCT}", 0 <= over <= MAX_CORE_OVER_PCT)
-        aspect = (core[2] - core[0]) / (core[3] - core[1])
-        wanted_aspect = float(settings["RSD_CORE_ASPECT"])
-        report.figure("core_aspect", f"{aspect:.3f}", wanted_aspect, abs(aspect - wanted_aspect) < 0.01)
+        limit = 100 * (float(settings["RSD_CORE_UTILIZATION"]) + 0.01)
+        start = 100 * synthesized / core_area
+        report.figure("core_start_utilization_pct", f"{start:.1f}", f"at most {limit:.0f}", start <= limit)
+    width = round((core[2] - core[0]) / SITE_WIDTH_UM)
+    height = round((core[3] - core[1]) / ROW_HEIGHT_UM)
+    sites = int(settings["RSD_CORE_SITES"])
+    rows = int(settings["RSD_CORE_ROWS"])
+    report.figure("core_sites", width, sites, width == sites)
+    report.figure("core_rows", height, rows, height == rows)
 
     # Check the macros: count, orientation, rows and the routing grid
     by_index = {}
