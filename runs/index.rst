@@ -169,7 +169,19 @@ are estimates.
      - not run
      - not run
      - r11-clock-tree-trial.rst
+   * - r12
+     - daafa78 (post-route repair of ff29bc7)
+     - GDS, full sign-off run
+     - +0.447 ns after global routing, +0.390 ns at sign-off
+     - 0
+     - +0.080 ns at the fast corner at sign-off
+     - 0
+     - 0 (detailed route), 2 antenna nets
+     - 46,879 synthesized, 64,717 final
+     - 813,638 um2 routed
+     - r12-post-route-repair.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
-r09-signoff.rst. The sign-off runs of r10 and r11 are recorded in
-r10-repair-at-global-route.rst and r11-designed-clock-tree.rst.
+r09-signoff.rst. The sign-off runs of r10, r11 and r12 are recorded in
+r10-repair-at-global-route.rst, r11-designed-clock-tree.rst and
+r12-post-route-repair.rst.

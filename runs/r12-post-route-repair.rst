@@ -14,9 +14,11 @@ report that gave its reason:
 - Global route (commit daafa78): the port register check takes every
   startpoint of an output and delays a register still 0.3 ns early, in up
   to three rounds. r11's sign-off port skew of ``clk`` was 0.721 ns.
-- Post-route repair (commit ff29bc7, with the scripts of that commit copied
-  into the clone before its stage ran): parasitics from the incremental
-  global route for every net that repair changes, no clock-net splitting.
+- Post-route repair: the stage's scripts as they stood just before commit
+  ff29bc7, copied into the clone before the stage ran (they differ from
+  ff29bc7 in the verdict's antenna count alone): parasitics from the
+  incremental global route for every net that repair changes, no clock-net
+  splitting.
 
 The commit message of daafa78 says the old check missed 16 of sign-off's 298
 port registers; that was wrong. The new check also found 282, and at global
