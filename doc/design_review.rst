@@ -150,9 +150,12 @@ them are still open.
        330 fF carried 449 fF.
      - high
      - Open. Estimate on a route round the macro blockages, or check the
-       limits after global routing.
-     - run r11's tree stage; the second tree version's global-route check
-       (run r11 record)
+       limits after global routing. An estimate with the detour round each
+       macro that a connection crosses was tried on two tree versions (run
+       r11 T): 4.214 and 3.847 ns insertion after global route, against
+       4.026 ns for the committed tree, so neither was kept.
+     - run r11's tree stage; the tree trials' global-route checks (run
+       r11 T record)
    * - CR-3
      - The plan has no skew budget, and its only balancing step, a smaller
        buffer within a 0.6 ns slew bound, cannot slow the drain clock's early
