@@ -325,22 +325,14 @@ set violations [eco_detailed_route first]
 # Repair antennas until clean, up to five rounds
 # A margin of 10% on the ratio, as at global route, since each round costs a
 # whole detailed route: without it, one of six nets failed again in a second
-# round on run r11's database. On run r12's database two nets kept their
-# met1 violation through three rounds of diodes, so from the second round the
-# margin grows and each net still over is routed afresh round its diodes.
+# round on run r11's database. On run r12's database three rounds left two
+# nets. Routing the nets still over afresh in later rounds made the router
+# move their neighbours (13 nets over after the second such round), so the
+# later rounds only add diodes.
 set round 0
-set antenna_report $::env(REPORTS_DIR)/5_4_eco_antennas_round.log
-while {[check_antennas -report_file $antenna_report] > 0 && $round < 5} {
+while {[check_antennas] > 0 && $round < 5} {
   incr round
-  repair_antennas -ratio_margin [expr {10 * $round}]
-  if {$round > 1} {
-    foreach net [eco_antenna_nets [ord::get_db_block] $antenna_report] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: antenna round $round: routing [$net getName] afresh"
-    }
-  }
+  repair_antennas -ratio_margin 10
   set violations [eco_detailed_route antenna_$round]
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]

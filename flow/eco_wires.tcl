@@ -137,27 +137,3 @@ proc eco_faults {input output violations antennas} {
   }
   return $faults
 }
-
-# List the nets of an antenna report
-# The report escapes brackets, and the database may hold the name either
-# way. A net that is named but not found makes the list fail.
-proc eco_antenna_nets {block report} {
-  set nets {}
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {![regexp {^Net: (\S+)} $line -> name]} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      close $handle
-      error "eco: antenna report names $name, which is no net"
-    }
-    lappend nets $net
-  }
-  close $handle
-  return $nets
-}

@@ -86,21 +86,6 @@ close $handle
 check bad_report [catch {eco_limit_pins $report}] 1
 file delete $report
 
-# Check the antenna report reader, on a net whose name holds brackets
-odb::dbNet_create $block {patch_mask[70]}
-set report [file join [pwd] eco_antenna_test.log]
-set handle [open $report w]
-puts $handle {Net: patch_mask\[70\]}
-puts $handle {  Pin:   u_lane/_5247_/A (sky130_fd_sc_hd__nor4_4)}
-puts $handle {Net: turn_after_via}
-close $handle
-check antenna_report [lmap net [eco_antenna_nets $block $report] {$net getName}] {{patch_mask[70]} turn_after_via}
-set handle [open $report a]
-puts $handle {Net: no_such_net}
-close $handle
-check antenna_report_unknown_net [catch {eco_antenna_nets $block $report}] 1
-file delete $report
-
 # Check the judgement of a repaired database
 set input {setup_slow -0.028 setup_fast 4.307 hold_slow 0.117 hold_fast -0.013 data_nets 14 antennas 0}
 set good {setup_slow 0.207 setup_fast 4.306 hold_slow 0.190 hold_fast 0.050 data_nets 0}
