@@ -118,6 +118,14 @@ handoff-base handoff-eco: handoff-%:
 	cp $(call HANDOFF_RESULTS,$*)/6_final.gds $(HANDOFF_DIR)/$*/rsd.gds
 	cp $(FLOW_ROOT)/flow/rsd_func.sdc $(FLOW_ROOT)/flow/rsd_shift.sdc $(HANDOFF_DIR)/$*/
 
+# Copy each mode's constraints as the sign-off run resolved them at each
+# corner, since the project's SDCs call the sign-off command's own helper
+	@for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	  sdc=$(FLOW_ROOT)/build/signoff/rsd-$*/timing/$$mode/$$corner/effective.sdc; \
+	  test -s $$sdc || { echo "handoff: $* has no sign-off constraints $$sdc" >&2; exit 1; }; \
+	  cp $$sdc $(HANDOFF_DIR)/$*/rsd_$${mode}_$$corner.sdc; \
+	done; done
+
 # Write the SRAM views, abstract, netlists and pin order
 	python3 $(FLOW_ROOT)/flow/views.py --out $(HANDOFF_DIR)/$*/work/views
 	set -o pipefail; HANDOFF_ODB=$(call HANDOFF_RESULTS,$*)/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/$* \

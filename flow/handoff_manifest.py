@@ -146,6 +146,9 @@ def main():
         rows.append((f"rsd_{corner}.lib", corner, f"timing model, functional mode{estimate}"))
     for corner in SLOW_TO_FAST:
         rows.append((f"rsd_{corner}.spef", corner, f"parasitics, {RC[corner]} RC rules, names as in rsd.v"))
+    for mode in ("func", "shift"):
+        for corner in SLOW_TO_FAST:
+            rows.append((f"rsd_{mode}_{corner}.sdc", corner, f"{mode} mode constraints as the sign-off run resolved them"))
     lines += [".. list-table::", "   :header-rows: 1", "", "   * - File", "     - Corner", "     - Content", "     - sha256"]
     for name, corner, content in rows:
         path = os.path.join(folder, name)
@@ -178,8 +181,9 @@ def main():
         "The SPEF files are extracted as sign-off extracts, with the kit's via resistances. The block is flat and "
         "its names keep their module path with a slash, so the divider is |. OpenSTA reads them onto rsd.v as they are.",
         "",
-        "The SDCs source the sign-off command's port budget helper (/opt/signoff/sdc.tcl) and time the block on "
-        "its own netlist and parasitics. The shift mode has no timing model.",
+        "rsd_func.sdc and rsd_shift.sdc source the sign-off command's port budget helper (/opt/signoff/sdc.tcl). "
+        "rsd_MODE_CORNER.sdc hold the same constraints as the sign-off run wrote them out, with every budget "
+        "resolved to a number, and need no helper. The shift mode has no timing model.",
         "",
     ]
     check_log = os.path.join(folder, "work", "check.log")
