@@ -33,9 +33,12 @@ mutants:
 # that need no routing read the newest of the tree and final databases. The
 # clock tree is measured on sign-off's slow-corner extraction where it exists,
 # else on the flow's extraction of the final database.
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FIGURE_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/6_final.odb))
-SIGNOFF_SPEF = build/signoff/rsd-base/parasitics/ss_100C_1v60.spef
+# VARIANT=eco runs them on the ECO revision's final database.
+VARIANT ?= base
+FIGURE_RESULTS = $(FLOW_WORK)/results/sky130hd/rsd/$(VARIANT)
+FINAL_ODB = $(FIGURE_RESULTS)/6_final.odb
+FIGURE_ODB ?= $(lastword $(wildcard $(FIGURE_RESULTS)/4_1_cts.odb $(FIGURE_RESULTS)/6_final.odb))
+SIGNOFF_SPEF = build/signoff/rsd-$(VARIANT)/parasitics/ss_100C_1v60.spef
 
 utilization-floorplan:
 	$(PYTHON) scripts/utilization.py --stage floorplan
@@ -48,7 +51,7 @@ cell-count:
 
 clock-tree:
 	$(PYTHON) scripts/clock_tree.py --odb $(FIGURE_ODB) \
-	  $(if $(wildcard $(SIGNOFF_SPEF)),--spef $(SIGNOFF_SPEF),$(if $(findstring 6_final,$(FIGURE_ODB)),--spef $(FLOW_RESULTS)/6_final.spef))
+	  $(if $(wildcard $(SIGNOFF_SPEF)),--spef $(SIGNOFF_SPEF),$(if $(findstring 6_final,$(FIGURE_ODB)),--spef $(FIGURE_RESULTS)/6_final.spef))
 
 idle-power:
 	$(PYTHON) scripts/idle_power.py --odb $(FIGURE_ODB)
@@ -79,15 +82,21 @@ figure-tests:
 	$(PYTHON) scripts/reset_sim.py $(FIGURE_ODB) --reset-x
 	$(PYTHON) scripts/idle_power.py --odb $(FIGURE_ODB) --idle-run workload; test $$? -eq 1
 
-# The whole sign-off: the flow to GDS, the sign-off command, then the figures.
-# The command's verdict and the figures are both reported before failing.
+# The whole sign-off of both revisions: the base's flow to GDS and the ECO
+# on its routed database, then the sign-off command and the figures on each.
+# Every verdict and figure is reported before failing.
+ECO_SIGNOFF_CONFIG = signoff/rsd_eco.toml
+
 signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG)
 
 signoff: finish
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory figures || status=1; \
+	$(MAKE) --no-print-directory eco-flow || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory figures VARIANT=base || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory figures VARIANT=eco || status=1; \
 	exit $$status
 
 # Everything that CI runs
@@ -124,17 +133,21 @@ eco-rtl:
 # an input is newer, so that make eco-flow starts again at the stage that
 # failed. The patch is computed from the resynthesized netlist against the
 # base's database, and carries only port and register names from one to the
-# other.
+# other. The same kind of patch on the base's synthesized netlist gives the
+# netlist that sign-off compares the layout with, so that logic the ECO
+# leaves alone has the same mapping on both sides.
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/rsd/eco
 ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+ECO_BASE_SYNTH ?= $(FLOW_RESULTS)/1_synth.odb
 ECO_CORES ?= 3
+ECO_CELL_LIMIT = 300
 ECO_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco RSD_DESIGN_JSON=$(abspath $(ECO_WORK))/design.json NUM_CORES=$(ECO_CORES)
 ECO_PATCH_ARGS = --synth $(ECO_RESULTS)/1_synth.odb --liberty $(ECO_LIBERTY) \
 	--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*'
 
-.PHONY: eco-synth eco-patch eco-layout eco-finish eco-check eco-scan eco-flow
+.PHONY: eco-synth eco-patch eco-layout eco-repair eco-finish eco-netlist eco-check eco-scan eco-flow
 $(ECO_WORK)/design.json: $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES)
 	$(MAKE) --no-print-directory eco-rtl
 
@@ -144,31 +157,50 @@ $(ECO_RESULTS)/1_synth.odb: $(ECO_WORK)/design.json | flow-views
 $(ECO_RESULTS)/eco_patch.tcl: $(ECO_RESULTS)/1_synth.odb $(ECO_BASE_ODB) eco/eco_patch.py
 	TMPDIR=/tmp openroad -python -no_init -exit $(FLOW_ROOT)/eco/eco_patch.py --base $(ECO_BASE_ODB) $(ECO_PATCH_ARGS) --out $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_patch.tcl eco/eco_flow.tcl
+$(ECO_RESULTS)/5_eco_layout.odb: $(ECO_RESULTS)/eco_patch.tcl eco/eco_flow.tcl eco/eco_edits.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_flow.tcl RUN_LOG_NAME_STEM=eco_layout \
-	  RSD_ECO_BASE=$(ECO_BASE_ODB) RSD_ECO_PATCH=$< RSD_ECO_OUTPUT=$@
+	  RSD_ECO_DIR=$(FLOW_ROOT)/eco RSD_ECO_BASE=$(ECO_BASE_ODB) RSD_ECO_PATCH=$< RSD_ECO_OUTPUT=$@
+
+# Repair slew, capacitance and setup on the patched layout, within the
+# cells that the specification leaves to the ECO
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_layout.odb eco/eco_repair.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
+	  RSD_ECO_BASE=$(ECO_BASE_ODB) RSD_ECO_INPUT=$< RSD_ECO_SDC=$(ECO_BASE_SDC) RSD_ECO_OUTPUT=$@ \
+	  RSD_ECO_LIMIT=$(ECO_CELL_LIMIT)
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
+
+# Patch the base's synthesized netlist for sign-off's equivalence and RTL
+# checks
+$(ECO_RESULTS)/eco_synth_patch.tcl: $(ECO_RESULTS)/1_synth.odb $(ECO_BASE_SYNTH) eco/eco_patch.py
+	TMPDIR=/tmp openroad -python -no_init -exit $(FLOW_ROOT)/eco/eco_patch.py --base $(ECO_BASE_SYNTH) --netlist $(ECO_PATCH_ARGS) --out $@
+
+$(ECO_RESULTS)/eco_synth.v: $(ECO_RESULTS)/eco_synth_patch.tcl eco/eco_synth_patch.tcl eco/eco_edits.tcl
+	RSD_ECO_DIR=$(FLOW_ROOT)/eco RSD_ECO_BASE=$(ECO_BASE_SYNTH) RSD_ECO_PATCH=$< RSD_NETLIST=$@ \
+	  openroad -no_init -exit $(FLOW_ROOT)/eco/eco_synth_patch.tcl
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 
 eco-synth: $(ECO_RESULTS)/1_synth.odb
 eco-patch: $(ECO_RESULTS)/eco_patch.tcl
-eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+eco-layout: $(ECO_RESULTS)/5_eco_layout.odb
+eco-repair: $(ECO_RESULTS)/6_1_fill.odb
 eco-finish: $(ECO_RESULTS)/6_final.gds
+eco-netlist: $(ECO_RESULTS)/eco_synth.v
 
-# Own checks of the ECO database: every register, macro input and output
-# against the resynthesized netlist on random values, and a scan flush
-# through every chain
-eco-check: eco-finish
+# Own checks of the ECO database and the patched netlist: every register,
+# macro input and output against the resynthesized netlist on random values,
+# and a scan flush through every chain
+eco-check: eco-finish eco-netlist
 	TMPDIR=/tmp openroad -python -no_init -exit $(FLOW_ROOT)/eco/eco_patch.py --base $(ECO_RESULTS)/6_final.odb $(ECO_PATCH_ARGS) --check
+	TMPDIR=/tmp openroad -python -no_init -exit $(FLOW_ROOT)/eco/eco_patch.py --base $(ECO_RESULTS)/eco_synth.odb $(ECO_PATCH_ARGS) --check
 
 eco-scan: eco-finish
 	RSD_ODB=$(ECO_RESULTS)/6_final.odb RSD_NETLIST=$(ECO_RESULTS)/rsd_eco_final.v openroad -no_init -exit $(FLOW_ROOT)/eco/eco_netlist.tcl
 	$(PYTHON) scripts/scan_flush.py $(ECO_RESULTS)/rsd_eco_final.v
 
-eco-flow: eco-check eco-scan
+eco-flow: eco-netlist eco-check eco-scan
 
 # Clock gate check for the gate mutants
 # The bench cannot see a gate held open, so each mutant copy must make the

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(RSD_FLOW_DIR)/eco_wires.tcl
+source $::env(RSD_ECO_DIR)/eco_edits.tcl
 set stage_start [clock seconds]
 
 # Print the minutes since the start
@@ -25,104 +26,13 @@ foreach inst [$block getInsts] {
 }
 eco_step "read [dict size $before] cells of the base"
 
-# Move a pin to another net, and note both nets as touched
-set touched [dict create]
-set emptied [dict create]
-proc eco_connect {inst_name pin net_name} {
-  set inst [$::block findInst $inst_name]
-  set net [$::block findNet $net_name]
-  if {$inst eq "NULL" || $net eq "NULL"} {
-    error "eco: $inst_name or $net_name is not in the database"
-  }
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    $iterm disconnect
-    dict set ::touched [$old getName] 1
-    dict set ::emptied [$old getName] 1
-  }
-  $iterm connect $net
-  dict set ::touched $net_name 1
-}
-
-# Rename a cell, and carry its record along
-proc eco_rename {old new} {
-  set inst [$::block findInst $old]
-  if {$inst eq "NULL" || ![$inst rename $new]} {
-    error "eco: cannot rename $old to $new"
-  }
-  dict set ::before $new [dict get $::before $old]
-  dict unset ::before $old
-}
-
 # Apply the patch
 global_route -start_incremental
 source $::env(RSD_ECO_PATCH)
 eco_step "applied $::env(RSD_ECO_PATCH)"
 
 # Remove the gates that the patch left without a load
-# Antenna diodes are not loads, so a net that has only diodes left goes with
-# its diodes.
-proc eco_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match *__diode* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads $iterm
-    }
-  }
-  return [concat $loads [$net getBTerms]]
-}
-set removed 0
-set queue [dict keys $emptied]
-while {[llength $queue]} {
-  set queue [lassign $queue name]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [eco_loads $net]]} {
-    continue
-  }
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
-    continue
-  }
-  set outputs_used 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [eco_loads [$iterm getNet]]]} {
-      set outputs_used 1
-    }
-  }
-  if {$outputs_used} {
-    continue
-  }
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [[$iterm getNet] getName]
-    }
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [set output [$iterm getNet]] ne "NULL"} {
-      foreach diode [$output getITerms] {
-        if {[string match *__diode* [[[$diode getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$diode getInst]
-          incr removed
-        }
-      }
-      dict unset touched [$output getName]
-      odb::dbNet_destroy $output
-    }
-  }
-  odb::dbInst_destroy $driver
-  incr removed
-  foreach input $inputs {
-    dict set touched $input 1
-    lappend queue $input
-  }
-}
+set removed [eco_sweep]
 eco_step "removed $removed cells that the patch left without a load"
 
 # Size the new cells for their wires
@@ -272,13 +182,10 @@ proc eco_detailed_route {label} {
 }
 set violations [eco_detailed_route first]
 
-# Repair antennas until clean, up to three rounds
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  incr round
-  repair_antennas
-  set violations [eco_detailed_route antenna_$round]
-}
+# Count the antenna violations, which the repair stage repairs
+# Diodes are left to the repair stage, which reads the database in a
+# session of its own, because repair_antennas crashed in this session on
+# run r12's base (second round, in RepairAntennas::setDiodeLoc).
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 
 # Fill and join the supplies
@@ -290,7 +197,7 @@ if {![design_is_routed]} {
 }
 write_db $::env(RSD_ECO_OUTPUT)
 eco_step "wrote $::env(RSD_ECO_OUTPUT): $added cells added, $removed removed,\
-  $violations router violations, $antennas antenna violations after $round antenna rounds"
-if {$violations || $antennas} {
+  $violations router violations, $antennas antenna violations"
+if {$violations} {
   error "eco: routing is not clean"
 }

@@ -15,6 +15,7 @@ PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)")
 SEGMENTS = [("uniform", 1), ("uniform", 1), ("low", 2), ("low", 3), ("low", 5), ("high", 2), ("high", 3),
             ("high", 5), ("small", 1), ("small", 2), ("small", 3), ("small", 4), ("small", 5), ("small", 6)]
 TIE = re.compile(r"__conb")
+DELAY = re.compile(r"__(dlygate|dlymetal|clkdlybuf)")
 
 
 def say(text):
@@ -469,8 +470,9 @@ class Prover:
 # Patch
 
 class Patch:
-    def __init__(self, base, new, cells, base_sim, new_sim, prover, limit):
+    def __init__(self, base, new, cells, base_sim, new_sim, prover, limit, netlist=False):
         self.prover = prover
+        self.netlist = netlist
         self.base = base
         self.new = new
         self.cells = cells
@@ -497,13 +499,16 @@ class Patch:
         return name.rsplit("/", 1)[0] + "/" if "/" in name else ""
 
     def nearest(self, net, candidates, inverted=False):
-        """The candidate nearest the anchor that is proved equal to the net."""
+        """The candidate nearest the anchor that is proved equal to the net.
+        Nets behind delay cells come last: on run r12 the nearest copy of a
+        lane register was the output of a hold buffer, 1.4 ns late at ss."""
         def distance(candidate):
             driver = self.base.drivers[candidate]
             if driver[0] == "port":
-                return math.inf
+                return (1, math.inf)
             x, y = self.base.place(driver[0])
-            return abs(x - self.anchor[0]) + abs(y - self.anchor[1])
+            delayed = bool(DELAY.search(self.base.instances[driver[0]]["master"]))
+            return (int(delayed), abs(x - self.anchor[0]) + abs(y - self.anchor[1]))
         for candidate in sorted(candidates, key=distance)[:4]:
             if self.prover.equal(net, candidate, inverted):
                 return candidate
@@ -596,7 +601,7 @@ class Patch:
     def new_register(self, name):
         entry = self.new.instances[name]
         master = entry["master"]
-        scan = re.sub(r"__(e?df)", r"__s\1", master)
+        scan = master if self.netlist else re.sub(r"__(e?df)", r"__s\1", master)
         if scan not in self.cells:
             stop(f"{master} of {name} has no scan twin")
         if name in self.base.instances:
@@ -653,6 +658,9 @@ def main():
     parser.add_argument("--synth", required=True, help="database of the resynthesized netlist")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", help="Tcl file of odb edits")
+    parser.add_argument("--netlist", action="store_true",
+                        help="the base is a synthesized netlist: new registers keep their cell and their gated clock,"
+                             " and join no scan chain")
     parser.add_argument("--check", action="store_true",
                         help="only compare, and fail where an endpoint differs, as on a patched database")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
@@ -713,7 +721,7 @@ def main():
 
     # Copy each changed cone until it meets a net that the base has
     prover = Prover(base, new, cells, held)
-    patch = Patch(base, new, cells, base_sim, new_sim, prover, arguments.limit)
+    patch = Patch(base, new, cells, base_sim, new_sim, prover, arguments.limit, arguments.netlist)
     for key in sorted(changed):
         patch.patch_register(key.split(":", 1)[1])
     say(f"patch: {len(patch.created)} new cells, {len(patch.reconnected)} register pins reconnected,"
@@ -746,7 +754,7 @@ def write_patch(arguments, patch, base, new, cells):
         for pin, net in cell["pins"].items():
             if pin != "CLK":
                 members.setdefault(net, []).append(name)
-    for _ in range(50):
+    for _ in range(0 if arguments.netlist else 50):
         for name, cell in created.items():
             points = []
             for pin, net in cell["pins"].items():
@@ -757,13 +765,72 @@ def write_patch(arguments, patch, base, new, cells):
             if points:
                 places[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-    # Choose a clock leaf and a scan position for each new register
+    lines = ["# ECO edits, written by eco/eco_patch.py", "set block [ord::get_db_block]", "set db [ord::get_db]", ""]
+    if arguments.netlist:
+        netlist_clocks(base, new, created)
+    else:
+        scan_positions(arguments, base, new, cells, created, places)
+
+    # Create the cells and their nets
+    lines.append("# New cells")
+    for name, cell in created.items():
+        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {cell['master']}] {{{name}}}]")
+        if not arguments.netlist:
+            x, y = places[name]
+            lines.append(f"$inst setLocation [expr {{int({x:.3f} * [$block getDbUnitsPerMicron])}}]"
+                         f" [expr {{int({y:.3f} * [$block getDbUnitsPerMicron])}}]")
+            lines.append("$inst setPlacementStatus PLACED")
+    lines.append("")
+    lines.append("# New nets")
+    for net in sorted(patch.nets):
+        lines.append(f"odb::dbNet_create $block {{{net}}}")
+    lines.append("")
+    lines.append("# Connect the new cells")
+    for name, cell in created.items():
+        for pin, net in sorted(cell["pins"].items()):
+            lines.append(f"eco_connect {{{name}}} {pin} {{{net}}}")
+    lines.append("")
+    lines.append("# Move the changed register pins to their new cones")
+    for base_name, pin, old, target in patch.reconnected:
+        lines.append(f"eco_connect {{{base_name}}} {pin} {{{target}}}")
+    lines.append("")
+    if not arguments.netlist:
+        lines.append("# Splice the new flops into their scan chains")
+        for name, cell in created.items():
+            if cell.get("scan_follower"):
+                q_net = cell["pins"].get("Q")
+                lines.append(f"eco_connect {{{cell['scan_follower']}}} SCD {{{q_net}}}")
+        lines.append("")
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    say(f"wrote {arguments.out}: {len(created)} cells, {len(patch.nets)} nets")
+
+
+def netlist_clocks(base, new, created):
+    """Clock each new register from the base's net of its clock gate or port."""
+    for name, cell in created.items():
+        if not cell.get("register"):
+            continue
+        root = clock_root(new, cell["clock"])
+        kind, _, source = (root or "").partition(":")
+        if kind == "port" and source in base.ports_in:
+            cell["pins"]["CLK"] = base.ports_in[source]
+        elif kind == "gate" and source in base.instances:
+            outputs = [net for pin, net in base.instances[source]["pins"].items() if base.drivers.get(net) == (source, pin)]
+            if len(outputs) != 1:
+                stop(f"clock gate {source} of {name} has {len(outputs)} outputs in the base")
+            cell["pins"]["CLK"] = outputs[0]
+        else:
+            stop(f"the clock of {name} ({root}) is not in the base")
+        say(f"{name}: clock {cell['pins']['CLK']}")
+
+
+def scan_positions(arguments, base, new, cells, created, places):
+    """Choose a clock leaf and a scan position for each new register."""
     leaves = clock_leaves(base, cells)
     scan_flops = {name: entry for name, entry in base.instances.items()
                   if entry["kind"] == "register" and "SCD" in entry["pins"] and "SCE" in entry["pins"]}
     taken = {}
-    lines = ["# ECO edits, written by eco/eco_patch.py", "set block [ord::get_db_block]", "set db [ord::get_db]", ""]
-
     sinks = {net: len(loads) for net, loads in leaves.items()}
     for name, cell in created.items():
         if not cell.get("register"):
@@ -790,61 +857,6 @@ def write_patch(arguments, patch, base, new, cells):
         cell["pins"]["SCE"] = pins["SCE"]
         cell["scan_follower"] = follower
         say(f"{name}: clock leaf {leaf} ({sinks[leaf]} sinks), scan ahead of {follower}")
-
-    # Create the cells and their nets
-    lines.append("# New cells")
-    for name, cell in created.items():
-        x, y = places[name]
-        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {cell['master']}] {{{name}}}]")
-        lines.append(f"$inst setLocation [expr {{int({x:.3f} * [$block getDbUnitsPerMicron])}}]"
-                     f" [expr {{int({y:.3f} * [$block getDbUnitsPerMicron])}}]")
-        lines.append("$inst setPlacementStatus PLACED")
-    lines.append("")
-    lines.append("# New nets")
-    for net in sorted(patch.nets):
-        lines.append(f"odb::dbNet_create $block {{{net}}}")
-    lines.append("")
-    lines.append("# Connect the new cells")
-    for name, cell in created.items():
-        for pin, net in sorted(cell["pins"].items()):
-            lines.append(f"eco_connect {{{name}}} {pin} {{{net}}}")
-    lines.append("")
-    lines.append("# Move the changed register pins to their new cones")
-    for base_name, pin, old, target in patch.reconnected:
-        lines.append(f"eco_connect {{{base_name}}} {pin} {{{target}}}")
-    lines.append("")
-    lines.append("# Splice the new flops into their scan chains")
-    for name, cell in created.items():
-        if cell.get("scan_follower"):
-            q_net = cell["pins"].get("Q")
-            lines.append(f"eco_connect {{{cell['scan_follower']}}} SCD {{{q_net}}}")
-    lines.append("")
-
-    # Give the registers that synthesis left unnamed their names in the new
-    # netlist, since sign-off pairs them by name. A base cell that holds such
-    # a name already is renamed out of the way first. This comes last, so
-    # that the edits above use the base's names.
-    unnamed = re.compile(r"(^|/)_\d+_$")
-    renames = [(base_name, new.registers[key]) for key, base_name in sorted(base.registers.items())
-               if key in new.registers and base_name != new.registers[key]
-               and unnamed.search(base_name) and unnamed.search(new.registers[key])]
-    moving = {old for old, _ in renames}
-    blockers = [target for _, target in renames if target in base.instances and target not in moving]
-    if renames:
-        lines.append("# Rename the unnamed registers")
-        for index, old in enumerate(sorted(moving) + blockers):
-            lines.append(f"eco_rename {{{old}}} {{eco_rename_{index}}}")
-        for index, old in enumerate(sorted(moving) + blockers):
-            if old in moving:
-                final = dict(renames)[old]
-            else:
-                final = f"{patch.unit(old)}eco_renamed_{index}"
-            lines.append(f"eco_rename {{eco_rename_{index}}} {{{final}}}")
-        lines.append("")
-        say(f"{len(renames)} unnamed registers renamed, {len(blockers)} cells moved out of their names")
-    with open(arguments.out, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    say(f"wrote {arguments.out}: {len(created)} cells, {len(patch.nets)} nets")
 
 
 def clock_root(netlist, net):

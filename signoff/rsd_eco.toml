@@ -6,13 +6,17 @@ design = "$eco/design.json"
 # About 60,000 cells and eight macros: allow each tool three times its time-out
 patience = 3
 
-# flow is the flow's work folder and eco the folder of make eco-rtl
+# flow is the flow's work folder, eco the folder of make eco-rtl and
+# base_odb the routed database that the ECO was patched onto
 [vars]
 flow = "build/flow"
 eco = "build/eco"
+base_odb = "build/flow/results/sky130hd/rsd/base/6_final.odb"
 
+# The synthesized netlist is the base's own with the ECO's patch (make
+# eco-netlist), so that logic the ECO leaves alone is mapped alike in both
 [files]
-synth = "$flow/results/sky130hd/rsd/eco/1_2_yosys.v"
+synth = "$flow/results/sky130hd/rsd/eco/eco_synth.v"
 odb = "$flow/results/sky130hd/rsd/eco/6_final.odb"
 gds = "$flow/results/sky130hd/rsd/eco/6_final.gds"
 
@@ -24,10 +28,9 @@ files = ["$eco/tb/rsd_tb.sv"]
 plusargs = ["+test=mixed_limit"]
 
 # What the ECO must leave as the base has it
-# The exceptions are the four units that the ECO changes and the registers
-# that synthesis left unnamed, which the ECO renames after the new netlist.
+# The exceptions are the four units that the ECO changes.
 [frozen]
-start = "$flow/results/sky130hd/rsd/base/6_final.odb"
+start = "$base_odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_column_control/*",
@@ -37,10 +40,8 @@ except = [
   "*column_mixed_limit*",
   "*key_mixed_limit*",
   "*done_limit_columns*",
-  "u_row_chien/_*",
-  "u_reread/_*",
 ]
-reason = "the 22 new flops join existing leaves of the column clock and of the register file's clock, so the clock tree gains them as sinks; the gates and antenna diodes of the replaced fan-in cones in the column control, column solver, lanes and register file are removed; and the unnamed registers of the row Chien search and the reread queue take the names that the ECO's synthesis gave them, so that equivalence pairs them by name (the base cells that held those names become eco_renamed_N, which placement does not count)"
+reason = "the 22 new flops join existing leaves of the column clock and of the register file's clock, so the clock tree gains them as sinks; the gates and antenna diodes of the replaced fan-in cones in the column control, column solver, lanes and register file are removed"
 
 # Cells added and moved together stay within the specification's 300
 [[goal]]

@@ -87,44 +87,41 @@ figures rest on the typical-only SRAM model and are estimates.
 
 The project needs the installed tools of the `chip` machine: the `signoff`
 command, which is the project's sign-off (only SIGNOFF PASS counts as signed
-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-Python 3 with pytest, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
+off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
+Verilog, Python 3 with pytest, the z3 solver (the ECO patch proves its
+matches with it), KLayout, and the sky130A PDK with its SRAM macros in
+`$PDK_ROOT`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test: model tests, case check, bench, coverage and mutants through `signoff`, and beside them the flow through detailed placement, then the early sign-off and the floorplan check (955 s in a clean clone of commit 830fdda, with a full sign-off run beside it; 946 s for commit 64b23c2 beside a detailed route) |
+| `bash .ci/run` | the CI test: model tests, case check, bench, coverage and mutants through `signoff`, the ECO revision's bench, and beside them the flow through detailed placement, then the early sign-off and the floorplan check |
 | `make model-test` | tests of the Python reference model |
 | `make cases` | regenerates the bench's case files from the model |
 | `make bench` | `signoff run signoff/rsd.toml --only lock,design,bench` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow's stages, into `build/flow`, each restarted from the first stage whose committed inputs changed |
-| `make signoff` | the flow to GDS, the full `signoff run`, then the figure scripts |
-| `make figures` | the figure scripts alone: utilization, placed cells, clock insertion and skew, idle power, scan flush, four-state reset simulation |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the base's flow stages, into `build/flow`, each restarted from the first stage whose committed inputs changed; `route` ends with the post-route repair stage |
+| `make eco-rtl` | the ECO revision's RTL and bench, patched from `eco/` onto copies under `build/eco` |
+| `make eco-flow` | the ECO revision on the base's routed database: synthesis, patch, layout, repair, finish, then its own checks (every endpoint against the ECO synthesis, scan flush) |
+| `make signoff` | both revisions to GDS, `signoff run` on each, then the figure scripts on each (`SIGNOFF_ARGS=--record` records the figures) |
+| `make figures` | the figure scripts alone (`VARIANT=eco` for the ECO revision): utilization, cells, clock insertion and skew, idle power, scan flush, four-state reset simulation |
 | `make figure-tests` | the bad inputs on which each figure script must fail |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC), which need the routed database |
-| `make congestion-image` | a short global route of the clock-tree database and the congestion picture of every channel |
-| `make placed-image` | the placed layout picture, from the placed database |
-| `make routed-image` | the routed layout picture, from the final database |
-| `make unit-image` | the picture at the top of this file: units by colour, macros and the clock tree's upper levels, from the final database |
-| `make clock-image` | the clock tree's trunk, branch and tap nets over the macros, from the clock tree stage's database |
-| `make eco-route` | the post-route repair stage on the routed database, into `5_4_eco_route.odb` (not part of `make finish`, see Status) |
-| `make gate-open-check` | the own check that stands in for the mutants that only hold a clock gate open (7, 18 and 104): each mutant copy must open its gate in the idle run where the RTL does not |
-| `make eco-rtl` | the ECO revision's RTL and bench, patched from `eco/` onto a copy under `build/eco` |
+| `make handoff` | the hand-off views of both revisions into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC, pin order, manifest), from their final databases |
+| `make gate-open-check` | the own check for mutants that only hold a clock gate open: each mutant copy must open its gate in the idle run where the RTL does not |
+| `make congestion-image`, `placed-image`, `routed-image`, `unit-image`, `clock-image` | the layout pictures in `doc/images` |
 
-`build/` holds every generated file and is never committed. `make signoff`,
-`make figures` and `make handoff` need the routed database, which `make
-finish` builds from a clean checkout at 8 threads (about four hours in r09,
-2 h 40 min in r10, and in r11 about 1 h 35 min over its stages, retries not
-counted).
+`build/` holds every generated file and is never committed. `make signoff`
+and `make handoff` need the routed databases, which the flow builds from a
+clean checkout at 8 threads.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the algorithms, buffer, budgets,
-  clocking and floorplan.
-- `doc/interface.rst`: ports, registers, resets and ordering rules.
+  clocking, floorplan and the ECO room.
+- `doc/interface.rst`: ports, registers, resets and ordering rules of both
+  revisions.
 - `doc/design_review.rst`: faults found in the plan and the tests that cover
   them.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/release.rst`: what release 1.0 contains and what is still open.
 - `runs/`: the table of runs and a record of each run that decided something.
