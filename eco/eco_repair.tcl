@@ -453,14 +453,15 @@ proc eco_detailed_route {label} {
 set violations [eco_detailed_route first]
 write_db [file rootname $::env(RSD_ECO_OUTPUT)]_routed.odb
 
-# Repair antennas until clean, up to four rounds
-# A margin of 10% on the ratio, as in the base's post-route repair, whose
-# trial of routing the nets still over afresh only moved the violations to
-# their neighbours.
+# Repair antennas with jumpers, up to four rounds
+# On the ECO databases of runs r12 and r13 repair_antennas crashed in its
+# first round while it placed a diode (RepairAntennas::setDiodeLoc), in this
+# session and in a fresh one, so the ECO breaks long wires with jumpers to
+# the next layer up and adds no diode.
 set round 0
 while {[check_antennas] > 0 && $round < 4} {
   incr round
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 10 -jumper_only
   set violations [eco_detailed_route antenna_$round]
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_repair_antennas.log]
