@@ -4,16 +4,16 @@ rsd-base,bench_first_byte_latency_cycles,373
 rsd-base,bench_idle_begin_ns,86344.3
 rsd-base,bench_idle_end_ns,129013
 rsd-base,bench_input_bytes_per_cycle,4
-rsd-base,cell_area_um2,806973
-rsd-base,core_area_um2,6.20279e+06
-rsd-base,die_area_um2,6.30995e+06
+rsd-base,cell_area_um2,812352
+rsd-base,core_area_um2,6.20085e+06
+rsd-base,die_area_um2,6.30799e+06
 rsd-base,excepted_endpoints,1310
 rsd-base,exceptions,14
-rsd-base,hold_slack_ns,-0.012821
+rsd-base,hold_slack_ns,0.101032
 rsd-base,max_delays_ns,13.333
 rsd-base,period_ns,13.333
-rsd-base,power_mw,135.692
-rsd-base,setup_slack_ns,-0.028142
-rsd-base,synth_cells,47045
-rsd-base,timed_endpoints,51587
-rsd-base,wire_length_um,5.22023e+06
+rsd-base,power_mw,137.466
+rsd-base,setup_slack_ns,0.03949
+rsd-base,synth_cells,46879
+rsd-base,timed_endpoints,51591
+rsd-base,wire_length_um,5.29295e+06
