@@ -7,9 +7,9 @@ the buffer manager, which takes the output stream on the east. APB and the
 reread handshake come from the north, and the clock, resets and test ports
 from the south.
 
-The figures in these notes come from run r11 (the flow of commit b9200d3, its
-sign-off run ``rsd-base`` and the views that ``make handoff`` wrote from its
-database) unless another run is named.
+The figures in these notes come from run r13 (release 1.0, its sign-off runs
+``rsd-base`` and ``rsd-eco`` and the views that ``make handoff`` wrote from
+its databases) unless another run is named.
 
 Clocks and resets
 -----------------
@@ -35,45 +35,34 @@ balance to.
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Corner
-     - Mean arrival at the registers
-     - Earliest to latest in the timing model
-   * - clk
-     - ss_100C_1v60
-     - 3.267 ns
-     - 2.546 to 3.871 ns
-   * - clk
-     - tt_025C_1v80
-     - 1.816 ns
-     - 1.391 to 2.173 ns
-   * - clk
-     - ff_n40C_1v95
-     - 1.185 ns
-     - 0.915 to 1.386 ns
-   * - pclk
-     - ss_100C_1v60
-     - 0.582 ns
-     - 0.572 to 0.591 ns
-   * - pclk
-     - tt_025C_1v80
-     - 0.336 ns
-     - 0.331 to 0.341 ns
-   * - pclk
-     - ff_n40C_1v95
-     - 0.231 ns
-     - 0.227 to 0.235 ns
+   * - Corner
+     - ``clk`` mean arrival at the registers
+     - ``clk`` earliest to latest in the timing model
+     - ``pclk`` mean arrival at the registers
+   * - ss_100C_1v60
+     - 3.204 ns
+     - 2.574 to 3.910 ns
+     - 0.560 ns
+   * - tt_025C_1v80
+     - 1.784 ns
+     - 1.426 to 2.168 ns
+     - 0.323 ns
+   * - ff_n40C_1v95
+     - 1.167 ns
+     - 0.932 to 1.378 ns
+     - 0.222 ns
 
-Every figure is a rising edge from the clock pin, with the SDC's 5% derate.
-The mean arrivals are printed by the sessions that write the timing models
-and listed in the hand-off's manifest. The ranges are the models'
-``min_clock_tree_path`` and ``max_clock_tree_path``, which leave out the
-macros' clock pins. Sign-off reads its mean arrivals with a buf_4 driving
-each clock pin, as its SDC sets, and so gives 3.337 ns for ``clk`` and
-0.761 ns for ``pclk`` at ss_100C_1v60. On sign-off's slow-corner extraction,
-``make clock-tree`` reads a latest ``clk`` arrival of 4.138 ns with the
-macros counted, and a skew of 1.391 ns. Both are over the specification's
-3.5 ns and 0.7 ns (see Open items).
+The figures are those of the base in run r13. Every figure is a rising edge
+from the clock pin, with the SDC's 5% derate. The mean arrivals are printed
+by the sessions that write the timing models and listed in the hand-off's
+manifest. The ranges are the models' ``min_clock_tree_path`` and
+``max_clock_tree_path``, which leave out the macros' clock pins. Sign-off
+reads its mean arrivals with a buf_4 driving each clock pin, as its SDC sets,
+and so gives 3.273 ns for ``clk`` at ss_100C_1v60. On sign-off's slow-corner
+extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 4.178 ns
+with the macros counted, and a skew of 1.402 ns. Both are over the
+specification's 3.5 ns and 0.7 ns (see Open items). The ECO revision keeps
+the base's tree, and its new flops hang on existing leaves.
 
 Port timing
 -----------
@@ -210,8 +199,9 @@ directly. Chains 0 to 7 are on ``clk`` and chain 8 on ``pclk``.
 Every one of the 9,069 flops is a scan flop and in a chain, and no chain
 inverts. The SRAMs are in no chain. The figures come from ``make scan-flush``
 on r11's 6_final.odb, which also shifted a pattern through every chain. The
-chains were stitched by placement, so their order and lengths may differ in
-another run, and the ECO revision may add flops to them.
+chains were stitched by placement, so their order and lengths differ from
+run to run (r13: 1,126 or 1,127 flops a core chain), and the ECO revision
+adds flops to them (r13's ECO: up to 1,142).
 
 Timing views and corners
 ------------------------
@@ -309,7 +299,7 @@ fails when any of these holds:
 - a SPEF differs from sign-off's extraction of the same revision, where that
   sign-off run exists.
 
-On r11's views it passed. In the models, the clock-to-output delay of
+On r11's views and on r13's base views it passed. In r11's models, the clock-to-output delay of
 ``out_valid`` at the smallest load is 4.010 ns at ss, 2.139 ns at tt and
 1.391 ns at ff. 7,113 drivers have no wire in every SPEF, mostly the unused
 ``Q_N`` outputs of scan flops and the unread APB inputs.
@@ -334,59 +324,58 @@ lengths of the scan chains. Take every view from the same revision's
 hand-off folder.
 
 Its results are in ``build/flow/results/sky130hd/rsd/eco`` and its sign-off
-output in ``build/signoff/rsd-eco``. Neither exists yet for r11, so no ECO
-views have been written or checked. When they are, the manifest names the
-sign-off run that they belong to, or says that there is none.
+output in ``build/signoff/rsd-eco``, and ``make handoff`` writes its views
+beside the base's.
 
 Open items
 ----------
 
-The block is not signed off. Sign-off run ``rsd-base`` of r11 gave SIGNOFF
-OPEN, and these items stand on the pending list with their r11 figures:
+Neither revision is signed off. The base's sign-off run of r13 gave SIGNOFF
+OPEN and the ECO's the verdict given in the release notes. These items stand
+on the pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - r11 figure
+     - Revision
+     - r13 figure
      - Limit
      - What it means at the chip
-   * - setup, functional mode, ss_100C_1v60
-     - -0.028 ns at 1 of 25,670 endpoints
-     - 0
-     - an internal path to the column clock gate's enable
-   * - hold, both modes, ff_n40C_1v95
-     - -0.013 ns at 1 endpoint in each mode
-     - 0
-     - internal, from ``u_drain`` to a lane's scan data input
    * - port skew of ``clk``, ss_100C_1v60
-     - 0.721 ns, 223 of 298 port registers over
+     - both
+     - 0.629 ns (base), 0.631 ns (ECO), 9 of 298 port registers over
      - 0.5 ns
-     - port registers clocked up to 0.721 ns from the mean arrival, which the
-       models include
-   * - slew, ss_100C_1v60 and tt_025C_1v80
-     - 136 and 6 pins over, worst 1.511 ns
+     - the drain's skid registers are clocked up to 0.63 ns before the mean
+       arrival, which the models include
+   * - slew, ss_100C_1v60
+     - both
+     - 20 pins (base), 63 pins (ECO)
      - 0.75 ns
-     - internal clock branch nets round the macros and long data nets
-   * - capacitance, every corner
-     - 1 pin, macro 5 ``dout0[18]`` at 51.52 fF
-     - 27.56 fF
-     - internal
-   * - clock insertion of ``clk``
-     - 4.138 ns
-     - 3.5 ns
+     - internal: clock branch nets round the macros, and in the ECO its own
+       nets
+   * - clock insertion and skew of ``clk``
+     - both
+     - 4.178 and 1.402 ns (base)
+     - 3.5 and 0.7 ns
      - balance to the figures under Clock insertion delay
-   * - clock skew of ``clk``
-     - 1.391 ns
-     - 0.7 ns
-     - internal
-   * - mutants
-     - 25 of 30 caught
-     - 85%
-     - none (bench coverage)
+   * - setup, functional mode, ss_100C_1v60
+     - ECO
+     - -0.285 ns at 1 endpoint
+     - 0
+     - internal, into the ECO's new ``key_mixed_limit`` flop
+   * - clock pin slew, tt_025C_1v80
+     - ECO
+     - 175.81 ps, 23 pins
+     - 150 ps
+     - internal, the ECO's new lane flops
+   * - antenna
+     - ECO
+     - 13 nets
+     - 0
+     - a process risk on the ECO's own nets
 
-Besides these, the ECO revision has no results and no sign-off run yet, and
-the SRAM's timing at the slow and fast corners is an estimate.
+The SRAM's timing at the slow and fast corners is an estimate in every view.
 
 Layout figure scripts
 ---------------------

@@ -929,8 +929,46 @@ limits, which the tree must leave where it clusters the anchor flops.
 The script was run on run r10's database after detailed placement, with the
 result written outside the run. It placed 158 holders (2,372 um2) in 7 s, each
 within 33 um of its site's anchor flops, and ``check_placement`` passed. On a
-database without the anchor flops it stops with FLW-951. It is not yet part of
-the flow. To add it, source it at the start of flow/checks_legal.tcl, the hook
-after detailed placement (POST_DETAIL_PLACE_TCL), so that the legality checks
-that follow also cover the holders. The holders change the base's placement
-from the clock tree on, so they must go in before the base is signed off.
+database without the anchor flops it stops with FLW-951.
+
+The base flow does not run it. The ECO's own script needed no held room: the
+base's routed database is about half full, so its new cells were legalized
+into free sites near their loads with every base cell locked (8 cells moved
+on r11's database, none on r12's; r13 in the subsection below). The holders would
+only matter for a base placed much denser than this one. Since the ECO
+freezes the base's placement and tree, a decision to add them would have to
+come before the base's sign-off.
+
+ECO as built
+~~~~~~~~~~~~
+
+The ECO is made on the base's routed database by ``make eco-flow``. The
+patch comes from synthesizing the ECO's RTL and copying the fan-in cone of
+every register whose next state changed, until each cone meets a base net
+that z3 proves equal, so gate and net names of the base are never relied on.
+The same patch on the base's synthesized netlist gives the netlist that
+sign-off proves the layout and the RTL against. New flops join the nearest
+leaf with room of their unit's gated clock and an existing scan chain. A
+repair round then sizes and buffers the ECO's own nets within the 300 cells,
+and the routed result is filled and written as the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run r13
+     - Value
+   * - Endpoints changed or new (counted on r11's base)
+     - 33 (the 22 new flops, the two bank mode flops, key_fail and the
+       eight read data bits of the register file)
+   * - Cells patched, removed
+     - 217, 135
+   * - Repair buffers
+     - 68, after 15 drivers were sized up
+   * - Cells added plus moved
+     - 285 (0 moved)
+   * - Setup before and after repair, own extraction
+     - -1.489 ns and -0.285 ns
+
+The patch is larger than the trial synthesis's 101 cells because the copied
+cones stop only at proved-equal nets, and on r13's base 217 cells and 68
+buffers leave no room for setup repair (``doc/release.rst``, Open items).
