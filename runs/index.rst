@@ -180,8 +180,19 @@ are estimates.
      - 46,879 synthesized, 64,717 final
      - 813,638 um2 routed
      - r12-post-route-repair.rst
+   * - r13
+     - 1212494 and d128a4f (release 1.0; ECO of a5d303a)
+     - GDS of both revisions, full sign-off and release runs
+     - +0.415 ns after global routing, +0.039 ns at sign-off (ECO -0.285 ns)
+     - 0 (ECO -0.285 ns)
+     - +0.101 ns at the fast corner (ECO +0.099 ns)
+     - 0
+     - 0 (detailed route), 0 antenna nets (ECO 13)
+     - 46,879 synthesized, 64,473 final (ECO 64,623)
+     - 812,352 um2 routed
+     - r13-release.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
-r09-signoff.rst. The sign-off runs of r10, r11 and r12 are recorded in
-r10-repair-at-global-route.rst, r11-designed-clock-tree.rst and
-r12-post-route-repair.rst.
+r09-signoff.rst. The sign-off runs of r10 to r13 are recorded in
+r10-repair-at-global-route.rst, r11-designed-clock-tree.rst,
+r12-post-route-repair.rst and r13-release.rst.

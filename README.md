@@ -5,83 +5,84 @@ controller. It corrects each 32 x 160-byte sub data set with RS(160,148) on
 the rows and RS(32,24) on the columns, with erasures from failed rows, at four
 bytes a cycle on a 75 MHz core clock, and hands the corrected user data to the
 buffer manager with a status word and reread requests. It is built flat in
-sky130hd with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
+sky130hd with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros, in two
+revisions: the base, and an ECO revision for the drive customer that decodes
+erasure-only from three failed rows, fails mixed columns with 2e+f above 6
+and counts them on APB.
 
 ![Units of the routed block](doc/images/units.png)
 
-The picture shows the routed database of run r11 (the flow of commit
-b9200d3) with its units by colour: the three macro rows, the row path in the
-north-west, the column solver and register file in the north-east, most of
-the column lanes' cells in the west zone (not in the east zone that the plan
-gives them; no placement region holds them there yet), the buffer's logic in
-the channels, and
-the clock tree's root, trunk and branch nets fanning out from the clock pin
-at the centre of the south edge (`make unit-image`).
+The picture shows the base's routed database of run r13 with its units by
+colour: the three macro rows, the row path in the north, the column solver
+and register file in the north-east, most of the column lanes' cells in the
+west zone (the plan gives them the east zone, and no placement region holds
+them there), the buffer's logic in the channels, and the clock tree's root,
+trunk and branch nets fanning out from the clock pin at the centre of the
+south edge (`make unit-image`).
 
 ## Status
 
-The design is **not signed off**. The newest routed database and GDS are
-run r11's (the flow of commit b9200d3, `runs/r11-designed-clock-tree.rst`),
-and the full sign-off run on them ended with SIGNOFF OPEN: 25 checks
-pass, and slack, electrical, clocks and mutants are open. DRC, LVS,
-routing, antennas, IR drop, the gate-level bench and the proof against the
-RTL pass. Against r10, setup went from -0.973 ns at 3 endpoints to -0.028 ns
-at one (the column gate's enable), the clock pins over 150 ps at typical from
-7 to none, the capacitance misses from 5 pins to 1 and the slew
-misses from 192 pins to 136 at the slow corner. New misses are hold at
-the fast corner (-0.013 ns at one scan input) and the port skew of `clk`
-(0.721 ns against 0.5 ns, from the designed clock tree, which does not
-balance the port registers). The clock tree, now designed and built by
-script, is at 3.87 ns insertion and 1.25 ns skew on the flow's extraction
-(r10: 5.36 and 1.39) against 3.5 and 0.7. 25 of 30 mutants are caught against
-a bar of 26: no run that the specification allows shows a survivor at the
-ports, and `make gate-open-check` stands in for the three that only hold a
-clock gate open. Each miss stands in `signoff/pending` with its figure.
+Release 1.0 is described in `doc/release.rst`. Neither revision is signed
+off. Both were built by run r13 (`runs/r13-release.rst`) in a clean clone:
+the base's flow of commit 1212494 with the post-route repair of d128a4f, and
+the ECO on that routed database with the scripts of a5d303a.
 
-| Target | Limit | Measured | Run |
+| Revision | `signoff run` | `signoff run --release` | Open |
 |---|---|---|---|
-| Input throughput | 4.0 bytes/cycle | 4.000 | bench `workload`, r11 sign-off run (commit 8b4025b) |
-| First byte after last input | 2,000 cycles | 373 | bench `workload`, r11 sign-off run |
-| RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | r11 sign-off run |
-| Setup slack after routing, slow corner, func (sign-off extraction) | 0 | -0.028 ns, 1 endpoint (miss; r10: -0.973 ns at 3) | r11 sign-off run |
-| Hold slack after routing, fast corner (sign-off extraction) | 0 | -0.013 ns, 1 endpoint in each mode (miss; r10: +0.104 ns) | r11 sign-off run |
-| Slew, capacitance after routing (sign-off) | Liberty and SDC limits | 136 slew pins over at the slow corner (6 at typical, 0 at fast), 1 capacitance pin over at each corner (miss; r10: 192 and 5) | r11 sign-off run |
-| Clock slew at the typical corner (sign-off) | 150 ps | met, none of 9,069 clock pins over (r10: 262.79 ps, 7 pins) | r11 sign-off run |
-| Port skew of `clk`'s port registers, slow corner (sign-off) | 0.5 ns | 0.721 ns, 223 of 298 registers over (miss; r10: met) | r11 sign-off run |
-| Clock insertion, skew (`clk`, slow corner) | 3.5 ns, 0.7 ns | 4.138 and 1.391 ns on sign-off's extraction; 3.871 and 1.246 ns on the flow's extraction (miss; r10: 5.577 and 1.457 ns on sign-off's) | r11, `make clock-tree` |
-| Cells as placed (taps, fill, decap excluded) | at most 72,000; planned about 57,500 at five lanes (plan, Units) | 57,309 | r11, `scripts/cell_count.py` on `3_place.odb` |
-| Utilization at the floorplan | 45% | 44.98% | r11 |
-| Utilization after routing (cells and macros over the core) | 70% | 49.71% | r11 |
-| Idle standard-cell power | 15% of full load | 5.0% (estimate) | r11 |
-| Scan chains | 8 on clk, 1 on pclk, flushed | 8 x 1,126-1,127, 1 x 60, flush passes | r11 |
-| Four-state reset simulation, final netlist | no unknown control output | pass (2,195 checks) | r11 |
-| Global route | no overflow | 0 | r11 |
-| Detailed route | no violation | 0 (router), 0 antenna | r11 |
-| DRC, LVS (sign-off) | none | 0 DRC markers (236 rules), LVS clean (480,322 instances) | r11 sign-off run |
-| Static IR drop | 3% per rail | 0.039% on VDD, 0.038% on VSS (power from the typical-only SRAM model: estimate) | r11 sign-off run |
-| Mutants caught | 26 of 30 | 25 of 30 (miss, see `signoff/pending`); control draw 19 of 20 | r11 sign-off run |
+| base | SIGNOFF OPEN, 26 passed (config 0d0e6c3) | SIGNOFF FAIL (clocks, electrical) | clock slew at the slow corner on 20 clock-tree pins, port skew of `clk`; own scripts: clock insertion and skew |
+| ECO | SIGNOFF OPEN, 25 passed (config df1230e) | SIGNOFF FAIL (antenna, slack, clocks, electrical) | antenna (13 nets), setup -0.285 ns, slew at the slow corner (63 pins), clock slew at typical (23 pins), port skew of `clk` |
 
-The RTL was frozen at commit b5267b0 and changed once since, in commit
-fe239de, for two setup misses of r10's sign-off report (the buffer gate's
-enable and the fill's claim on port 0). The die outline in the plan is fixed
-and is a goal of the specification's limits.
+Closed on the base since r11: setup and hold (registered column gate enable,
+post-route repair), capacitance, antennas, the die area goal (core fixed at
+the plan's outline), and the mutant bar (26 of 30). DRC, LVS, routing, IR
+drop, equivalence, the RTL proof and the gate-level bench pass on both
+revisions. Each open item stands in `signoff/pending` with its figure and the
+attempts made on it.
 
-The post-route repair stage (`make eco-route`) cut r10's misses on its own
-extraction (setup -0.973 to -0.275 ns, slew pins 192 to 29, capacitance 5 to
-0), but on r11's database its routed result read -2.759 ns because a wire
-buffer that it inserted drives a 1,400 um net; it is not part of `make
-finish` until that is fixed.
+| Target | Limit | Base, r13 | ECO, r13 |
+|---|---|---|---|
+| Input throughput, bench `workload` | 4.0 bytes/cycle | 4.000 | 4.000 |
+| First byte after last input | 2,000 cycles | 373 | 373 |
+| RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | 100%, 100% |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| Setup slack, slow corner, sign-off extraction | 0 | +0.039 ns | -0.285 ns (1 endpoint, miss) |
+| Hold slack, fast corner | 0 | +0.101 ns | +0.099 ns |
+| Slew over 0.75 ns, slow / typical / fast | 0 pins | 20 / 0 / 0 (clock-tree nets, miss) | 63 at slow (miss) |
+| Capacitance over the limits | 0 pins | 0 | 0 |
+| Clock pin slew at typical | 150 ps | 124.97 ps | 175.81 ps, 23 pins (miss) |
+| Port skew of `clk`, slow corner | 0.5 ns | 0.629 ns, 9 of 298 (miss) | 0.631 ns (miss) |
+| Clock insertion and skew of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns, 0.7 ns | 4.178 and 1.402 ns (miss) | 4.178 and 1.402 ns (miss, the base's tree) |
+| Antenna nets | 0 | 0 | 13 (miss) |
+| Die area | 6.31 mm2 | 6.308 mm2 | 6.308 mm2 (outline frozen) |
+| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 placed at five lanes (plan, Units) | 64,473 | 64,623 |
+| ECO cells added plus moved | 300 | | 285 (285 added, 0 moved, 135 removed) |
+| Utilization after routing | 70% | 49.81% | 49.86% |
+| Idle standard-cell power against full load | 15% | 5.2% (estimate) | 5.2% (estimate) |
+| Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,126 to 1,127 flops a core chain) | pass (1,126 to 1,142 flops a core chain) |
+| Four-state reset simulation | no unknown control output | pass (2,195 checks) | pass (2,195 checks) |
+| DRC, LVS | none | 0 markers, clean | 0 markers, clean |
+| Static IR drop | 3% per rail | 0.039% (estimate: typical-only SRAM model) | 0.039% (estimate) |
+
+Every figure comes from run r13, whose sign-off runs used signoff 1.6d at 6
+jobs. Power, IR drop and SRAM timing rest on the SRAM's typical-only model and
+are estimates. CI (`bash .ci/run`) passed 14 of 14 in 1,018 s in a clean
+clone of commit 5108533 with an empty HOME, beside r13's post-route repair
+and ECO runs.
+
+The RTL was frozen at commit b5267b0 and changed twice since, each time for a
+setup miss of a sign-off report: the buffer gate's enable and the fill's claim
+on port 0 (commit fe239de, r10's report) and the column gate's enable (commit
+daafa78, r11's report).
 
 Known weaknesses, found by probes and not yet covered by a failing test: the
 decoder frees a dropped SDS's reread entry in order from the head of its
 queue, not when the SDS is dropped as `doc/interface.rst` says, so a dropped
 SDS behind unacknowledged rereads holds its entry, and a full SDS after it
-waits at the input until those rereads are acknowledged.
-
-Each run names its commit and runs at 8 threads. Power and SRAM timing
-figures rest on the typical-only SRAM model and are estimates.
-
-![Global-route congestion of run r09](doc/images/congestion.png)
+waits at the input until those rereads are acknowledged. The bench check of
+the sign-off command runs at most twelve runs, so the ECO's own test
+(`+test=mixed_limit`) is an extra bench that only the coverage and mutant
+checks run, and that a release run does not count. Both revisions keep the
+ID register value 0x52534401.
 
 ## Tools
 
