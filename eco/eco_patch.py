@@ -754,22 +754,28 @@ def write_patch(arguments, patch, base, new, cells):
         for pin, net in cell["pins"].items():
             if pin != "CLK":
                 members.setdefault(net, []).append(name)
-    for _ in range(0 if arguments.netlist else 50):
-        for name, cell in created.items():
-            points = []
-            for pin, net in cell["pins"].items():
-                if pin == "CLK":
-                    continue
-                points += fixed.get(net, [])
-                points += [places[other] for other in members.get(net, []) if other != name]
-            if points:
-                places[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    def relax(movable):
+        for _ in range(50):
+            for name in movable:
+                points = []
+                for pin, net in created[name]["pins"].items():
+                    if pin == "CLK":
+                        continue
+                    points += fixed.get(net, [])
+                    points += [places[other] for other in members.get(net, []) if other != name]
+                if points:
+                    places[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    if not arguments.netlist:
+        relax(list(created))
 
     lines = ["# ECO edits, written by eco/eco_patch.py", "set block [ord::get_db_block]", "set db [ord::get_db]", ""]
     if arguments.netlist:
         netlist_clocks(base, new, created)
     else:
         scan_positions(arguments, base, new, cells, created, places)
+
+        # Place the gates again around the flops, which have moved to their leaves
+        relax([name for name, cell in created.items() if not cell.get("register")])
 
     # Create the cells and their nets
     lines.append("# New cells")
@@ -840,10 +846,21 @@ def scan_positions(arguments, base, new, cells, created, places):
         same_unit = [net for net in candidates if any(load.startswith(cell["unit"]) for load in leaves[net]["loads"])]
         if not candidates:
             stop(f"no clock leaf of {root} has room for {name}")
+        # Take the leaf with a sink of the unit nearest the flop, and put the
+        # flop beside that sink
+        # On run r13 flops placed by their logic alone sat far from their
+        # leaves' other sinks, and 23 clock pins went over the slew limit.
         x, y = places[name]
-        leaf = min(same_unit or candidates, key=lambda net: abs(leaves[net]["x"] - x) + abs(leaves[net]["y"] - y))
+        def nearest_sink(net):
+            own = [load for load in leaves[net]["loads"] if load.startswith(cell["unit"])] or leaves[net]["loads"]
+            return min(own, key=lambda load: abs(base.place(load)[0] - x) + abs(base.place(load)[1] - y))
+        def distance(net):
+            sink_x, sink_y = base.place(nearest_sink(net))
+            return abs(sink_x - x) + abs(sink_y - y)
+        leaf = min(same_unit or candidates, key=distance)
         sinks[leaf] += 1
         cell["pins"]["CLK"] = leaf
+        places[name] = x, y = base.place(nearest_sink(leaf))
 
         # Splice in ahead of the nearest scan flop on that leaf
         ahead = [load for load in leaves[leaf]["loads"] if load in scan_flops and load not in taken

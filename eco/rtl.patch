@@ -26,7 +26,7 @@
    logic [LANES-1:0][7:0]       column_patch_valid;
    logic [LANES-1:0][7:0]       column_patch_ready;
    logic [LANES-1:0][8:0]       column_patch_address;
-@@ -462,6 +467,8 @@
+@@ -492,6 +497,8 @@
      .done_erasure_mode      (done_erasure_mode),
      .done_failed_columns    (done_failed_columns),
      .done_corrected_columns (done_corrected_columns),
@@ -35,7 +35,7 @@
      .head_valid             (head_valid),
      .head_region            (head_region),
      .head_watermark         (head_watermark),
-@@ -481,6 +488,7 @@
+@@ -511,6 +518,7 @@
      .lane_done_ready        (lane_done_ready),
      .lane_done_fail         (lane_done_fail),
      .lane_done_corrected    (lane_done_corrected),
@@ -43,7 +43,7 @@
      .erasure_locator        (erasure_locator),
      .failed_rows            (failed_rows),
      .erasure_mode           (erasure_mode),
-@@ -504,6 +512,7 @@
+@@ -534,6 +542,7 @@
      .key_length       (column_key_length),
      .key_fail         (column_key_fail),
      .key_erasure_mode (column_key_erasure_mode),
@@ -51,7 +51,7 @@
      .busy             (column_solver_busy)
    );
  
-@@ -529,6 +538,7 @@
+@@ -559,6 +568,7 @@
        .key_length       (column_key_length),
        .key_fail         (column_key_fail),
        .key_erasure_mode (column_key_erasure_mode),
@@ -59,7 +59,7 @@
        .patch_valid      (column_patch_valid[lane]),
        .patch_ready      (column_patch_ready[lane]),
        .patch_address    (column_patch_address[lane]),
-@@ -539,6 +549,7 @@
+@@ -569,6 +579,7 @@
        .done_ready       (lane_done_ready[lane]),
        .done_fail        (lane_done_fail[lane]),
        .done_corrected   (lane_done_corrected[lane]),
@@ -67,7 +67,7 @@
        .busy             (lane_busy[lane])
      );
    end
-@@ -639,6 +650,10 @@
+@@ -669,6 +680,10 @@
    );
  
    // Registers
@@ -78,7 +78,7 @@
    rsd_regs u_regs (
      .clk                      (clk),
      .reset                    (core_reset),
-@@ -659,7 +674,9 @@
+@@ -689,7 +704,9 @@
      .status_corrected_rows    (status_corrected_rows),
      .status_corrected_columns (status_corrected_columns),
      .reread_raised            (reread_raised),
@@ -213,15 +213,22 @@
  
    output logic                        busy
  );
-@@ -82,6 +83,7 @@
-   logic [3:0]               errata_length;
+@@ -79,9 +80,12 @@
+   logic [3:0]               length_next;
+ 
+   // Failure check
+-  logic [3:0]               errata_length;
++  // Keep the base's length and failure check as nets of their own, so that
++  // the limit check is added beside them rather than merged into them.
++  (* keep *) logic [3:0]    errata_length;
    logic                     forney_excess;
-   logic                     check_fail;
+-  logic                     check_fail;
++  (* keep *) logic          check_fail;
 +  logic                     check_limit;
  
    // Key register
    logic                     key_full;
-@@ -250,6 +252,10 @@
+@@ -250,6 +254,10 @@
                      ? forney_excess
                      : ({errata_length, 1'b0} > 5'd8 + {1'b0, failed_rows[iterate_bank]});
  
@@ -232,7 +239,7 @@
    // Hold the key for its lane
    assign key_taken = key_full && key_ready[key_lane];
  
-@@ -275,8 +281,9 @@
+@@ -275,8 +283,9 @@
        key_lambda <= lambda_result;
        key_omega <= product_result;
        key_length <= errata_length;
@@ -256,7 +263,15 @@
  );
  
    // Register word indices, address bits 11:2
-@@ -65,6 +67,7 @@
+@@ -53,6 +55,7 @@
+   logic        write_enable;
+   logic        counter_clear;
+   logic [31:0] read_data;
++  (* keep *) logic [31:0] base_read_data;
+   logic        read_error;
+ 
+   // Status and counters
+@@ -65,6 +68,7 @@
    logic [31:0] failed_column_count;
    logic [31:0] reread_count;
    logic [31:0] framing_errors;
@@ -264,16 +279,53 @@
  
    // Synchronize the request
    // Address, direction and data are held by the bridge while the request is
-@@ -121,7 +124,7 @@
-       FAILED_COLUMN_COUNT: read_data = failed_column_count;
-       REREAD_COUNT: read_data = reread_count;
-       FRAMING_ERRORS: read_data = framing_errors;
+@@ -106,26 +110,31 @@
+ 
+   // Select the read data
+   always_comb begin
+-    read_data = '0;
++    base_read_data = '0;
+     read_error = 1'b0;
+     case (word_index)
+-      ID: read_data = IDENTIFIER;
+-      CONTROL: read_data = {31'd0, reread_enable};
+-      COUNTER_CLEAR: read_data = '0;
+-      LAST_STATUS: read_data = last_status;
+-      SDS_COUNT: read_data = sds_count;
+-      FAILED_SDS_COUNT: read_data = failed_sds_count;
+-      CORRECTED_ROW_COUNT: read_data = corrected_row_count;
+-      FAILED_ROW_COUNT: read_data = failed_row_count;
+-      CORRECTED_COLUMN_COUNT: read_data = corrected_column_count;
+-      FAILED_COLUMN_COUNT: read_data = failed_column_count;
+-      REREAD_COUNT: read_data = reread_count;
+-      FRAMING_ERRORS: read_data = framing_errors;
 -      MIXED_LIMIT_COUNT: read_data = '0;
-+      MIXED_LIMIT_COUNT: read_data = {24'd0, mixed_limit_count};
++      ID: base_read_data = IDENTIFIER;
++      CONTROL: base_read_data = {31'd0, reread_enable};
++      COUNTER_CLEAR: base_read_data = '0;
++      LAST_STATUS: base_read_data = last_status;
++      SDS_COUNT: base_read_data = sds_count;
++      FAILED_SDS_COUNT: base_read_data = failed_sds_count;
++      CORRECTED_ROW_COUNT: base_read_data = corrected_row_count;
++      FAILED_ROW_COUNT: base_read_data = failed_row_count;
++      CORRECTED_COLUMN_COUNT: base_read_data = corrected_column_count;
++      FAILED_COLUMN_COUNT: base_read_data = failed_column_count;
++      REREAD_COUNT: base_read_data = reread_count;
++      FRAMING_ERRORS: base_read_data = framing_errors;
++      MIXED_LIMIT_COUNT: base_read_data = '0;
        default: read_error = 1'b1;
      endcase
    end
-@@ -190,6 +193,15 @@
+ 
++  // Merge the mixed-limit count into the low byte
++  // The base's selection is kept as a net of its own, so that the ECO adds
++  // gates to it rather than a new selection.
++  assign read_data = base_read_data | {24'd0, mixed_limit_count & {8{word_index == MIXED_LIMIT_COUNT}}};
++
+   // Load the response, datapath without reset
+   // The bridge reads the response only while the acknowledge is high.
+   always_ff @(posedge clk) begin
+@@ -190,6 +199,15 @@
      end
    end
  
