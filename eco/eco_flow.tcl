@@ -183,9 +183,10 @@ proc eco_detailed_route {label} {
 set violations [eco_detailed_route first]
 
 # Count the antenna violations, which the repair stage repairs
-# Diodes are left to the repair stage, which reads the database in a
-# session of its own, because repair_antennas crashed in this session on
-# run r12's base (second round, in RepairAntennas::setDiodeLoc).
+# Diodes are left to the repair stage, which counts them against the cell
+# limit. The sweep leaves gaps among the diode names, and repair_antennas
+# crashed on them in this session on run r12's database (second round, in
+# RepairAntennas::setDiodeLoc).
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 
 # Fill and join the supplies

@@ -227,6 +227,18 @@ proc eco_room {} {
   return [expr {$::limit - $::diode_reserve - $added - $moved}]
 }
 
+# Repair slew to 80% of the SDC's limit
+# The estimates read low on some ECO nets. In trials on run r13's base, two
+# nets repaired to the limit read 0.762 and 0.822 ns once routed and
+# extracted, and two repaired to 90% of it read 0.761 and 0.769 ns.
+set handle [open $::env(RSD_ECO_SDC)]
+if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $handle] -> slew_limit]} {
+  error "eco repair: no slew limit in $::env(RSD_ECO_SDC)"
+}
+close $handle
+set_max_transition [expr {0.8 * $slew_limit}] [current_design]
+eco_state "at 80% of the slew limit"
+
 # Give each new driver of a net over its limit its strongest size
 # repair_design buffered long nets every few hundred microns (run r11's
 # ECO: 130 buffers on 45 nets), more than the ECO may add, so the drivers
@@ -333,6 +345,9 @@ foreach round {1 2 3} {
     break
   }
 }
+
+# Judge slew at the SDC's limit again
+set_max_transition $slew_limit [current_design]
 
 # Repair setup and hold on the new cells, within the cells left to the ECO
 # Base cells are held as well, since a resized base cell can move. The
@@ -453,15 +468,115 @@ proc eco_detailed_route {label} {
 set violations [eco_detailed_route first]
 write_db [file rootname $::env(RSD_ECO_OUTPUT)]_routed.odb
 
-# Repair antennas with jumpers, up to four rounds
-# On the ECO databases of runs r12 and r13 repair_antennas crashed in its
-# first round while it placed a diode (RepairAntennas::setDiodeLoc), in this
-# session and in a fresh one, so the ECO breaks long wires with jumpers to
-# the next layer up and adds no diode.
+# Hold the free diode names while the antenna repairer is built
+# OpenROAD names each diode ANTENNA_<n> from a counter that it sets once a
+# session, at the first free name, and crashes in RepairAntennas::setDiodeLoc
+# once a later name is taken (dbInst::create returns NULL). The patch removes
+# the diodes of the nets it removes, which leaves gaps among the base's names
+# (run r13: 46 below ANTENNA_4134), so unplaced cells hold the gaps while a
+# repair of no iterations builds the repairer, and new diodes are numbered
+# after the base's.
+set diode_names {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
+    lappend diode_names $index
+    set diode_master [$inst getMaster]
+  }
+}
+set holders {}
+if {[llength $diode_names]} {
+  set last_diode [tcl::mathfunc::max {*}$diode_names]
+  for {set index 1} {$index < $last_diode} {incr index} {
+    if {[$block findInst ANTENNA_$index] eq "NULL"} {
+      lappend holders [odb::dbInst_create $block $diode_master ANTENNA_$index]
+    }
+  }
+}
+repair_antennas -iterations 0
+foreach inst $holders {
+  odb::dbInst_destroy $inst
+}
+eco_step "held [llength $holders] free diode names while the antenna repairer was built"
+
+# Return the diodes of each net that are not in a list of cells
+proc eco_net_diodes {known} {
+  set diodes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || [dict exists $known [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        dict lappend diodes [[$iterm getNet] getName] $inst
+      }
+    }
+  }
+  return $diodes
+}
+
+# Return the nets that a check_antennas report lists
+proc eco_antenna_nets {report count} {
+  set nets {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (.+)$} $line -> name]} {
+      lappend nets [string trim $name]
+    }
+  }
+  close $handle
+  if {[llength $nets] != $count} {
+    error "eco repair: $count antenna violations, [llength $nets] nets in $report"
+  }
+  return $nets
+}
+
+# Repair antennas with diodes, up to four rounds, within the cell limit
+# After detailed routing repair_antennas adds diodes alone (jumpers need a
+# global route), and each net that it repairs is routed again. Where a round
+# asks for more diodes than the limit leaves, the nets that need the fewest
+# keep theirs, and the others lose their new diodes but are still routed
+# again, which cleared four of six such nets on run r13's ECO database. The
+# rounds stop once every net still over has asked for more diodes than are
+# left, because a round that kept no diode there put a neighbour over.
 set round 0
-while {[check_antennas] > 0 && $round < 4} {
+set wanted [dict create]
+set round_report $::env(REPORTS_DIR)/eco_repair_antennas_round.log
+while {[set over [check_antennas -report_file $round_report]] > 0 && $round < 4} {
+  lassign [eco_changes] added moved
+  set room [expr {$limit - $added - $moved}]
+  set hopeless 1
+  foreach net [eco_antenna_nets $round_report $over] {
+    if {![dict exists $wanted $net] || [dict get $wanted $net] <= $room} {
+      set hopeless 0
+    }
+  }
+  if {$hopeless} {
+    eco_step "no room for the diodes that the $over nets still over need, $room cells left"
+    break
+  }
+
   incr round
-  repair_antennas -ratio_margin 10 -jumper_only
+  set known [eco_cells $block]
+  repair_antennas -ratio_margin 10
+  set new_diodes [eco_net_diodes $known]
+  set counts [lsort -integer -index 1 [lmap net [dict keys $new_diodes] {list $net [llength [dict get $new_diodes $net]]}]]
+  set kept 0
+  set dropped 0
+  foreach item $counts {
+    lassign $item net count
+    if {$count <= $room} {
+      incr room -$count
+      incr kept $count
+    } else {
+      foreach inst [dict get $new_diodes $net] {
+        odb::dbInst_destroy $inst
+      }
+      dict set wanted $net $count
+      incr dropped $count
+      puts "eco repair: antenna round $round: no room for $count diodes on $net"
+    }
+  }
+  eco_step "antenna round $round: $kept diodes kept, $dropped removed for want of room"
   set violations [eco_detailed_route antenna_$round]
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_repair_antennas.log]
