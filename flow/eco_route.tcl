@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(RSD_FLOW_DIR)/eco_wires.tcl
+source $::env(RSD_FLOW_DIR)/eco_clock.tcl
 set stage_start [clock seconds]
 
 # Print the minutes since the start
@@ -128,6 +129,17 @@ set input_state [eco_state "before repair"]
 dict set input_state antennas [check_antennas]
 file copy -force $::env(REPORTS_DIR)/5_4_eco_limits.rpt $::env(REPORTS_DIR)/5_4_eco_limits_before.rpt
 
+# Measure the clock tree on the extraction
+# Port registers are held to 0.4 ns from the mean late arrival of all the
+# clock's registers, against sign-off's 0.5 ns on the early and late mean,
+# and clock nets to 90% of the SDC's slew limit.
+set clock_slew_limit 0.75
+set clock_slew_target [expr {0.9 * $clock_slew_limit}]
+set clock_skew_target 0.4
+set clock_units [$block getDbUnitsPerMicron]
+set clock_ports [clock_port_pins [clock_register_pins clk]]
+set clock_input [clock_state "before repair"]
+
 # Record the placement and connections before repair
 remove_fillers
 set before [dict create]
@@ -151,16 +163,65 @@ foreach net [$block getNets] {
   }
 }
 
+# Build the placer's grid on the legal placement, since insert_buffer stops
+# with a floating-point exception when it places a buffer before the grid
+# exists
+check_placement
+
+# Give the slow clock nets larger drivers
+# Resize before the estimates: replace_cell leaves the nets of its cell
+# waiting for new estimates, and a later insert_buffer then stops (EST-0104).
+set resized [clock_resize_drivers]
+
 # Estimate changed nets from the incremental global route
 # Repair re-estimates each net that it changes from the source of the last
 # estimate. With the extraction alone as source, a new net had no wire at all
 # and a split net kept the wire of the whole old net, so buffers were sized
 # blind (run r11: a buf_1 left driving 1,381 um). The extraction is read again
-# over the estimate, so that only changed nets carry estimates.
+# over the estimate, so that only changed nets carry estimates. A cell or net
+# added before the incremental global route starts leaves it without routes
+# (EST-0005), so clock buffers go in after it.
 global_route -start_incremental
 estimate_parasitics -global_routing
 eco_read_parasitics $::env(OBJECTS_DIR)/5_4_eco_before
 eco_step "estimates from the global route"
+
+# Buffer the clock nets over the limit and delay early port registers
+# Data repair then sees the new clock arrivals. A buffer on a macro could be
+# placed far from its route, so points on the macros are skipped.
+set clock_keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend clock_keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set buffered [clock_buffer_nets]
+set delayed [clock_delay_ports]
+
+# Read the extraction again for every net whose pins are unchanged
+# After the clock buffers the estimates had replaced extracted values on data
+# nets as well: on run r13's database the stage then read a setup WNS of
+# +0.430 ns against -0.326 ns extracted, and left the worst path unrepaired.
+# The port delays are still chosen on the estimates. Chosen on the extraction
+# with only the split branch estimated, on the same database, the mean read
+# 0.13 ns early, since that estimate is low, and 227 port registers ended
+# beyond 0.4 ns.
+set changed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net])} {
+    lappend changed_nets $name
+  }
+}
+foreach corner {slow fast} {
+  clock_spef_without $::env(OBJECTS_DIR)/5_4_eco_before_$corner.spef $changed_nets \
+    $::env(OBJECTS_DIR)/5_4_eco_kept_$corner.spef
+}
+eco_read_parasitics $::env(OBJECTS_DIR)/5_4_eco_kept
+clock_state "after $resized larger drivers, $buffered clock net buffers and $delayed port delays"
+eco_state "after the clock repair, [llength $changed_nets] changed nets on estimates"
+eco_step "repaired the clock tree"
 
 # Repair slew and capacitance on data nets
 # The margins allow for the error of the layer values on the nets that
@@ -350,6 +411,7 @@ eco_step "wrote $::env(RSD_ECO_OUTPUT)"
 # Report on a fresh extraction
 eco_read_parasitics [eco_extract $::env(RSD_ECO_OUTPUT) after]
 set output_state [eco_state "after repair"]
+set clock_output [clock_state "after repair"]
 file copy -force $::env(REPORTS_DIR)/5_4_eco_limits.rpt $::env(REPORTS_DIR)/5_4_eco_limits_after.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_setup_after.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_hold_after.rpt
@@ -365,7 +427,7 @@ foreach key {setup_slow setup_fast hold_slow hold_fast} {
 if {[dict get $output_state data_nets] > 0} {
   puts "eco: [dict get $output_state data_nets] data nets still over their limits"
 }
-set faults [eco_faults $input_state $output_state $violations $antennas]
+set faults [concat [eco_faults $input_state $output_state $violations $antennas] [clock_faults $clock_input $clock_output]]
 if {[llength $faults] > 0} {
   file rename -force $::env(RSD_ECO_OUTPUT) [file rootname $::env(RSD_ECO_OUTPUT)]_failed.odb
   error "eco: [join $faults {, }]"
