@@ -198,8 +198,9 @@ clock-image:
 # Post-route repair on the routed database, with extraction as at sign-off:
 # repair, legalization of the changed cells, detailed route of the changed
 # nets, antenna repair and fill. The stage stops make when it fails, and its
-# database then keeps no name that a later stage reads.
-FLOW_ECO_CORES ?= 8
+# database then keeps no name that a later stage reads. Its results repeat
+# exactly only at a fixed thread count, and its trials ran at six.
+FLOW_ECO_CORES ?= 6
 FLOW_ECO_RESULT = $(FLOW_RESULTS)/5_4_eco_route.odb
 
 $(FLOW_ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb
