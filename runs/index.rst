@@ -191,8 +191,20 @@ are estimates.
      - 46,879 synthesized, 64,473 final (ECO 64,623)
      - 812,352 um2 routed
      - r13-release.rst
+   * - r14
+     - 149a770 (release 1.1: post-route clock repair, ECO patch and antenna
+       repair)
+     - GDS of both revisions, full sign-off and release runs
+     - +0.415 ns after global routing, +0.158 ns at sign-off (ECO +0.138 ns)
+     - 0
+     - +0.067 ns at the fast corner (ECO +0.068 ns)
+     - 0
+     - 0 (detailed route), 0 antenna nets (ECO 0)
+     - 46,879 synthesized, 64,541 final (ECO 64,772)
+     - 813,345 um2 routed
+     - r14-clock-repair.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
-r09-signoff.rst. The sign-off runs of r10 to r13 are recorded in
+r09-signoff.rst. The sign-off runs of r10 to r14 are recorded in
 r10-repair-at-global-route.rst, r11-designed-clock-tree.rst,
-r12-post-route-repair.rst and r13-release.rst.
+r12-post-route-repair.rst, r13-release.rst and r14-clock-repair.rst.

@@ -18,56 +18,60 @@ and register file in the north-east, most of the column lanes' cells in the
 west zone (the plan gives them the east zone, and no placement region holds
 them there), the buffer's logic in the channels, and the clock tree's root,
 trunk and branch nets fanning out from the clock pin at the centre of the
-south edge (`make unit-image`).
+south edge (`make unit-image`). Run r14's stages up to global route gave
+r13's figures, and its post-route stage added clock buffers and delays; the
+picture was not drawn again.
 
 ## Status
 
-Release 1.0 is described in `doc/release.rst`. Neither revision is signed
-off. Both were built by run r13 (`runs/r13-release.rst`) in a clean clone:
-the base's flow of commit 1212494 with the post-route repair of d128a4f, and
-the ECO on that routed database with the scripts of a5d303a.
+Release 1.1 is described in `doc/release.rst`. Neither revision is signed
+off: each has one open check, electrical, on the same two clock pins. Both
+were built by run r14 (`runs/r14-clock-repair.rst`) in a clean clone of
+commit 149a770: the base's flow to GDS, then the ECO on that routed
+database.
 
 | Revision | `signoff run` | `signoff run --release` | Open |
 |---|---|---|---|
-| base | SIGNOFF OPEN, 26 passed (config 0d0e6c3) | SIGNOFF FAIL (clocks, electrical) | clock slew at the slow corner on 20 clock-tree pins, port skew of `clk`; own scripts: clock insertion and skew |
-| ECO | SIGNOFF OPEN, 25 passed (config df1230e) | SIGNOFF FAIL (antenna, slack, clocks, electrical) | antenna (13 nets), setup -0.285 ns, slew at the slow corner (63 pins), clock slew at typical (23 pins), port skew of `clk` |
+| base | SIGNOFF OPEN, 27 passed | SIGNOFF FAIL (electrical) | slew at the slow corner on 2 pins of one clock net (0.7504 ns against 0.75 ns); own script: clock insertion and skew |
+| ECO | SIGNOFF OPEN, 28 passed | SIGNOFF FAIL (electrical) | the base's 2 slew pins (0.7507 ns), since its clock tree is frozen; own script: clock insertion and skew |
 
-Closed on the base since r11: setup and hold (registered column gate enable,
-post-route repair), capacitance, antennas, the die area goal (core fixed at
-the plan's outline), and the mutant bar (26 of 30). DRC, LVS, routing, IR
-drop, equivalence, the RTL proof and the gate-level bench pass on both
+Closed since release 1.0 (run r13): on the base, the port skew of `clk`
+(post-route clock repair); on the ECO, setup, antennas, the typical clock pin
+slew, the port skew and its own slew pins (smaller patch, antenna repair
+that no longer crashes). DRC, LVS, routing, IR drop, equivalence, the RTL
+proof, the gate-level bench, coverage and the mutant bar pass on both
 revisions. Each open item stands in `signoff/pending` with its figure and the
 attempts made on it.
 
-| Target | Limit | Base, r13 | ECO, r13 |
+| Target | Limit | Base, r14 | ECO, r14 |
 |---|---|---|---|
 | Input throughput, bench `workload` | 4.0 bytes/cycle | 4.000 | 4.000 |
 | First byte after last input | 2,000 cycles | 373 | 373 |
 | RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | 100%, 100% |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| Setup slack, slow corner, sign-off extraction | 0 | +0.039 ns | -0.285 ns (1 endpoint, miss) |
-| Hold slack, fast corner | 0 | +0.101 ns | +0.099 ns |
-| Slew over 0.75 ns, slow / typical / fast | 0 pins | 20 / 0 / 0 (clock-tree nets, miss) | 63 at slow (miss) |
+| Setup slack, slow corner, sign-off extraction | 0 | +0.158 ns | +0.138 ns |
+| Hold slack, fast corner | 0 | +0.067 ns | +0.068 ns |
+| Slew over 0.75 ns, slow / typical / fast | 0 pins | 2 / 0 / 0 (one clock net, 0.7504 ns, miss) | 2 / 0 / 0 (the base's net, 0.7507 ns, miss) |
 | Capacitance over the limits | 0 pins | 0 | 0 |
-| Clock pin slew at typical | 150 ps | 124.97 ps | 175.81 ps, 23 pins (miss) |
-| Port skew of `clk`, slow corner | 0.5 ns | 0.629 ns, 9 of 298 (miss) | 0.631 ns (miss) |
-| Clock insertion and skew of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns, 0.7 ns | 4.178 and 1.402 ns (miss) | 4.178 and 1.402 ns (miss, the base's tree) |
-| Antenna nets | 0 | 0 | 13 (miss) |
+| Clock pin slew at typical | 150 ps | 126.17 ps | 126.17 ps |
+| Port skew of `clk`, slow corner | 0.5 ns | 0.316 ns | 0.316 ns |
+| Clock insertion and skew of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns, 0.7 ns | 3.894 and 1.133 ns (miss) | 3.891 and 1.128 ns (miss, the base's tree) |
+| Antenna nets | 0 | 0 | 0 |
 | Die area | 6.31 mm2 | 6.308 mm2 | 6.308 mm2 (outline frozen) |
-| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 placed at five lanes (plan, Units) | 64,473 | 64,623 |
-| ECO cells added plus moved | 300 | | 285 (285 added, 0 moved, 135 removed) |
-| Utilization after routing | 70% | 49.81% | 49.86% |
-| Idle standard-cell power against full load | 15% | 5.2% (estimate) | 5.2% (estimate) |
-| Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,126 to 1,127 flops a core chain) | pass (1,126 to 1,142 flops a core chain) |
+| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 placed at five lanes (plan, Units) | 64,541 | 64,772 |
+| ECO cells added plus moved | 300 | | 179 (179 added, 0 moved; diodes not counted) |
+| Utilization after routing | 70% | 49.83% | 49.87% |
+| Idle standard-cell power against full load | 15% | 5.1% (estimate) | 5.2% (estimate) |
+| Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,126 to 1,127 flops a core chain) | pass (1,126 to 1,140 flops a core chain) |
 | Four-state reset simulation | no unknown control output | pass (2,195 checks) | pass (2,195 checks) |
 | DRC, LVS | none | 0 markers, clean | 0 markers, clean |
 | Static IR drop | 3% per rail | 0.039% (estimate: typical-only SRAM model) | 0.039% (estimate) |
 
-Every figure comes from run r13, whose sign-off runs used signoff 1.6d at 6
+Every figure comes from run r14, whose sign-off runs used signoff 1.6d at 4
 jobs. Power, IR drop and SRAM timing rest on the SRAM's typical-only model and
 are estimates. CI (`bash .ci/run`) passed 14 of 14 in 1,018 s in a clean
 clone of commit 5108533 with an empty HOME, beside r13's post-route repair
-and ECO runs.
+and ECO runs; it was not run again for release 1.1.
 
 The RTL was frozen at commit b5267b0 and changed twice since, each time for a
 setup miss of a sign-off report: the buffer gate's enable and the fill's claim
@@ -82,7 +86,10 @@ waits at the input until those rereads are acknowledged. The bench check of
 the sign-off command runs at most twelve runs, so the ECO's own test
 (`+test=mixed_limit`) is an extra bench that only the coverage and mutant
 checks run, and that a release run does not count. Both revisions keep the
-ID register value 0x52534401.
+ID register value 0x52534401. The flow's global-route repair compares port
+registers with the mean of the port registers alone, not of all registers
+as sign-off does; the post-route stage corrects the port skew on the
+extraction instead.
 
 ## Tools
 
@@ -124,5 +131,5 @@ clean checkout at 8 threads.
 - `doc/design_review.rst`: faults found in the plan and the tests that cover
   them.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release.rst`: what release 1.0 contains and what is still open.
+- `doc/release.rst`: what release 1.1 contains and what is still open.
 - `runs/`: the table of runs and a record of each run that decided something.
