@@ -7,7 +7,7 @@ the buffer manager, which takes the output stream on the east. APB and the
 reread handshake come from the north, and the clock, resets and test ports
 from the south.
 
-The figures in these notes come from run r13 (release 1.0, its sign-off runs
+The figures in these notes come from run r14 (release 1.1, its sign-off runs
 ``rsd-base`` and ``rsd-eco`` and the views that ``make handoff`` wrote from
 its databases) unless another run is named.
 
@@ -40,27 +40,27 @@ balance to.
      - ``clk`` earliest to latest in the timing model
      - ``pclk`` mean arrival at the registers
    * - ss_100C_1v60
-     - 3.204 ns
-     - 2.574 to 3.910 ns
+     - 3.240 ns
+     - 2.560 to 3.639 ns
      - 0.560 ns
    * - tt_025C_1v80
-     - 1.784 ns
-     - 1.426 to 2.168 ns
+     - 1.807 ns
+     - 1.440 to 2.028 ns
      - 0.323 ns
    * - ff_n40C_1v95
-     - 1.167 ns
-     - 0.932 to 1.378 ns
+     - 1.184 ns
+     - 0.944 to 1.325 ns
      - 0.222 ns
 
-The figures are those of the base in run r13. Every figure is a rising edge
+The figures are those of the base in run r14. Every figure is a rising edge
 from the clock pin, with the SDC's 5% derate. The mean arrivals are printed
 by the sessions that write the timing models and listed in the hand-off's
 manifest. The ranges are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which leave out the macros' clock pins. Sign-off
 reads its mean arrivals with a buf_4 driving each clock pin, as its SDC sets,
-and so gives 3.273 ns for ``clk`` at ss_100C_1v60. On sign-off's slow-corner
-extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 4.178 ns
-with the macros counted, and a skew of 1.402 ns. Both are over the
+and so gives 3.31 ns for ``clk`` at ss_100C_1v60. On sign-off's slow-corner
+extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 3.894 ns
+with the macros counted, and a skew of 1.133 ns. Both are over the
 specification's 3.5 ns and 0.7 ns (see Open items). The ECO revision keeps
 the base's tree, and its new flops hang on existing leaves.
 
@@ -200,8 +200,8 @@ Every one of the 9,069 flops is a scan flop and in a chain, and no chain
 inverts. The SRAMs are in no chain. The figures come from ``make scan-flush``
 on r11's 6_final.odb, which also shifted a pattern through every chain. The
 chains were stitched by placement, so their order and lengths differ from
-run to run (r13: 1,126 or 1,127 flops a core chain), and the ECO revision
-adds flops to them (r13's ECO: up to 1,142).
+run to run (r14: 1,126 or 1,127 flops a core chain), and the ECO revision
+adds flops to them (r14's ECO: up to 1,140).
 
 Timing views and corners
 ------------------------
@@ -299,7 +299,7 @@ fails when any of these holds:
 - a SPEF differs from sign-off's extraction of the same revision, where that
   sign-off run exists.
 
-On r11's views and on r13's base views it passed. In r11's models, the clock-to-output delay of
+On r11's views, r13's base views and r14's views of both revisions it passed. In r11's models, the clock-to-output delay of
 ``out_valid`` at the smallest load is 4.010 ns at ss, 2.139 ns at tt and
 1.391 ns at ff. 7,113 drivers have no wire in every SPEF, mostly the unused
 ``Q_N`` outputs of scan flops and the unread APB inputs.
@@ -330,50 +330,27 @@ beside the base's.
 Open items
 ----------
 
-Neither revision is signed off. The base's sign-off run of r13 gave SIGNOFF
-OPEN and the ECO's the verdict given in the release notes. These items stand
-on the pending list:
+Neither revision is signed off. Both sign-off runs of r14 gave SIGNOFF OPEN
+with electrical open. These items stand on the pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Revision
-     - r13 figure
+     - r14 figure
      - Limit
      - What it means at the chip
-   * - port skew of ``clk``, ss_100C_1v60
-     - both
-     - 0.629 ns (base), 0.631 ns (ECO), 9 of 298 port registers over
-     - 0.5 ns
-     - the drain's skid registers are clocked up to 0.63 ns before the mean
-       arrival, which the models include
    * - slew, ss_100C_1v60
      - both
-     - 20 pins (base), 63 pins (ECO)
+     - 2 pins, 0.7504 ns (base), 0.7507 ns (ECO)
      - 0.75 ns
-     - internal: clock branch nets round the macros, and in the ECO its own
-       nets
+     - internal: one clock branch net of the buffer clock round the macros
    * - clock insertion and skew of ``clk``
      - both
-     - 4.178 and 1.402 ns (base)
+     - 3.894 and 1.133 ns (base), 3.891 and 1.128 ns (ECO)
      - 3.5 and 0.7 ns
      - balance to the figures under Clock insertion delay
-   * - setup, functional mode, ss_100C_1v60
-     - ECO
-     - -0.285 ns at 1 endpoint
-     - 0
-     - internal, into the ECO's new ``key_mixed_limit`` flop
-   * - clock pin slew, tt_025C_1v80
-     - ECO
-     - 175.81 ps, 23 pins
-     - 150 ps
-     - internal, the ECO's new lane flops
-   * - antenna
-     - ECO
-     - 13 nets
-     - 0
-     - a process risk on the ECO's own nets
 
 The SRAM's timing at the slow and fast corners is an estimate in every view.
 
@@ -542,7 +519,7 @@ left out, which bounds it from above.
      - Full load
      - Ratio
      - Ratio without full-load combinational power
-   * - 4_1_cts.odb
+   * - 4_1_cts.odb of run r06
      - 5.59 mW
      - 99.2 mW
      - 5.6%

@@ -690,6 +690,34 @@ balance the port registers either, so the port skew of ``clk`` rose to
 0.721 ns against 0.5 ns. The design review (CR-1 to CR-6) lists what the
 derivation still lacks.
 
+Post-route clock repair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the derivation misses on the routed nets, the post-route stage
+(``flow/eco_route.tcl``) repairs the clock on its own extraction of the
+routed database before it repairs data paths (``flow/eco_clock.tcl``):
+
+- the driver of each clock net over 90% of the 0.75 ns slew limit at the
+  slow corner is sized up, up to clkbuf_16;
+- a clock net still over the limit with a clkbuf_16 driver gets a
+  clkbuf_16 halfway along its route. Such a buffer adds 0.3 to 0.4 ns to
+  every sink below it, so nets under the limit get none: a trial that also
+  buffered nets within 10% of it lost 0.44 ns of setup (run r14's record);
+- each port register of ``clk`` that arrives more than 0.4 ns before the
+  mean of all ``clk`` registers gets a delay in front of it, a clkbuf_16 for
+  a leaf group or a clkbuf_2, clkdlybuf4s15, 25 or 50 for a single register,
+  because the port budgets assume the mean arrival. The global-route stage
+  compares with the mean of the port registers alone, which sits 0.3 to
+  0.4 ns earlier, so it left the drain's skid registers early in run r13.
+
+In run r14 the stage sized up 4 drivers, buffered one branch, delayed 24
+groups of port registers, and took the port skew of ``clk`` from r13's
+0.629 ns to 0.316 ns and the tree's insertion and skew from 4.178 and
+1.402 ns to 3.894 and 1.133 ns on sign-off's extraction. Both still miss the
+specification's 3.5 and 0.7 ns. One net of the buffer clock's branch 4 ends
+at 0.7504 ns of slew, since the stage's antenna rounds come after its clock
+repair.
+
 The picture shows the trunk, branch and tap nets of run r11's tree stage as straight
 lines from driver to load over the macro outlines: ungated clock black, row
 red, column blue, buffer green and drain purple.
@@ -955,20 +983,22 @@ and the routed result is filled and written as the ECO revision.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r13
+   * - Figure, run r14
      - Value
    * - Endpoints changed or new (counted on r11's base)
      - 33 (the 22 new flops, the two bank mode flops, key_fail and the
        eight read data bits of the register file)
-   * - Cells patched, removed
-     - 217, 135
-   * - Repair buffers
-     - 68, after 15 drivers were sized up
-   * - Cells added plus moved
-     - 285 (0 moved)
+   * - Cells patched
+     - 142 (217 in r13)
+   * - Cells added plus moved, as sign-off counts them
+     - 179 (0 moved; the stage's own count with 70 antenna diodes is 249)
    * - Setup before and after repair, own extraction
-     - -1.489 ns and -0.285 ns
+     - -1.664 ns and +0.138 ns
+
+The ECO's RTL keeps the column solver's ``errata_length`` and
+``check_fail`` and the register file's ``base_read_data`` as nets, so that
+the patch's cones stop there, and each new flop is placed beside the
+nearest sink of its own unit on that sink's clock leaf (run r14's record).
 
 The patch is larger than the trial synthesis's 101 cells because the copied
-cones stop only at proved-equal nets, and on r13's base 217 cells and 68
-buffers leave no room for setup repair (``doc/release.rst``, Open items).
+cones stop only at proved-equal nets.
