@@ -388,6 +388,13 @@ proc clock_state {label} {
   return $state
 }
 
+# Report by name the clock nets over a slew, with their worst pin slew
+proc clock_report_slow_nets {label target} {
+  foreach net [clock_slow_nets $target] {
+    puts "eco clock: $label: [$net getName] at [format %.4f [clock_net_slew $net]] ns, over [format %.4f $target] ns"
+  }
+}
+
 # Return the faults of the repaired tree against the input's
 proc clock_faults {input output} {
   set faults {}
@@ -431,15 +438,18 @@ proc clock_resize_drivers {} {
   return $resized
 }
 
-# Buffer each clock net over the slew limit whose driver is the largest
+# Buffer each clock net over the buffering bound whose driver is the largest
 # clock buffer, halfway along its route
 # Such a buffer adds 0.3 to 0.4 ns to every sink below it. With the 10%
 # margin it went onto branch_column_2 as well (0.710 ns), and the column path
 # from g_lane[3].u_lane/evaluated then missed setup by 0.44 ns on run r13's
-# database, so nets within the limit get a larger driver only.
+# database, so the bound lies 3% under the limit (::clock_buffer_slew, set by
+# the stage). The antenna rounds that follow add diodes and reroute nets: on
+# run r14 the buffer clock's branch 4 read 0.736 ns here and 0.7504 ns at
+# sign-off (+2.0%), the block's only slew miss.
 proc clock_buffer_nets {} {
   set index 0
-  foreach net [clock_slow_nets $::clock_slew_limit] {
+  foreach net [clock_slow_nets $::clock_buffer_slew] {
     set name [$net getName]
     set driver [clock_net_driver $net]
     if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {

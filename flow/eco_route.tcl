@@ -132,13 +132,17 @@ file copy -force $::env(REPORTS_DIR)/5_4_eco_limits.rpt $::env(REPORTS_DIR)/5_4_
 # Measure the clock tree on the extraction
 # Port registers are held to 0.4 ns from the mean late arrival of all the
 # clock's registers, against sign-off's 0.5 ns on the early and late mean,
-# and clock nets to 90% of the SDC's slew limit.
+# and clock nets to 90% of the SDC's slew limit by a larger driver; a net
+# whose driver is already the largest gets a buffer from 97% (see
+# clock_buffer_nets).
 set clock_slew_limit 0.75
 set clock_slew_target [expr {0.9 * $clock_slew_limit}]
+set clock_buffer_slew [expr {0.97 * $clock_slew_limit}]
 set clock_skew_target 0.4
 set clock_units [$block getDbUnitsPerMicron]
 set clock_ports [clock_port_pins [clock_register_pins clk]]
 set clock_input [clock_state "before repair"]
+clock_report_slow_nets "before repair" $clock_buffer_slew
 
 # Record the placement and connections before repair
 remove_fillers
@@ -412,6 +416,7 @@ eco_step "wrote $::env(RSD_ECO_OUTPUT)"
 eco_read_parasitics [eco_extract $::env(RSD_ECO_OUTPUT) after]
 set output_state [eco_state "after repair"]
 set clock_output [clock_state "after repair"]
+clock_report_slow_nets "after repair" $clock_buffer_slew
 file copy -force $::env(REPORTS_DIR)/5_4_eco_limits.rpt $::env(REPORTS_DIR)/5_4_eco_limits_after.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_setup_after.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_hold_after.rpt
