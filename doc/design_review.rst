@@ -179,16 +179,24 @@ them are still open.
        fills leaves to 24 sinks and 100 fF, so a leaf that holds an anchor
        flop group may have no room.
      - high
-     - Open. Leaves that hold the ECO's anchor flops are capped at 20 sinks
-       and 84 fF, with a check that fails otherwise.
-     - none yet
+     - Open as designed: no leaf was capped and no such check was built.
+       Since commit f343dae the ECO's patch script hangs each new flop on
+       the leaf of the nearest sink of its own unit and places it beside
+       that sink. In run r13 (flop at its leaf's centre) 23 clock pins of
+       the ECO were over 150 ps at typical (worst 175.81 ps); in run r14
+       none was (worst 126.17 ps, the base's own). No leaf's load was
+       measured against 84 fF.
+     - sign-off check ``clocks`` of the ECO revision, runs r13 and r14
    * - CR-6
      - A new flop 53 to 60 um from its leaf adds about 15 fF of wire and pin,
        not 4 fF.
      - medium
-     - Open. Budget 15 fF for the first flop on a leaf, and place the room
-       within 10 um of a pin of its target leaf.
-     - none yet
+     - Open as designed: no budget of 15 fF was set. The patch script now
+       places each new flop beside an existing sink of its leaf (commit
+       f343dae), so its wire runs from that sink rather than from the leaf's
+       centre; run r14's ECO had no clock pin over 150 ps at typical.
+       The added capacitance per flop was not measured.
+     - sign-off check ``clocks`` of the ECO revision, run r14
    * - CR-7
      - The Size table and the ECO room's table give different synthesized
        counts for the same units (column solver 8,013 and 8,431).
