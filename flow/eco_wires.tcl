@@ -115,8 +115,9 @@ proc eco_limit_pins {report} {
 # Return the faults of a repaired database against its input
 # Each state holds the worst slacks by corner and the count of data nets over
 # their limits. A routing fault, a slack below both zero and the input's, or
-# more data nets over their limits than before is a fault.
-proc eco_faults {input output violations antennas} {
+# more data nets over their limits than before is a fault. Only the slacks
+# named in slack_keys are judged (all four unless given).
+proc eco_faults {input output violations antennas {slack_keys {setup_slow setup_fast hold_slow hold_fast}}} {
   set faults {}
   if {![string is integer -strict $violations] || $violations > 0} {
     lappend faults "router violations: $violations"
@@ -126,7 +127,7 @@ proc eco_faults {input output violations antennas} {
   } elseif {![string is integer -strict $antennas] || $antennas > [dict get $input antennas]} {
     lappend faults "antenna violations: $antennas, [dict get $input antennas] before"
   }
-  foreach key {setup_slow setup_fast hold_slow hold_fast} {
+  foreach key $slack_keys {
     set limit [expr {min(0.0, [dict get $input $key])}]
     if {[dict get $output $key] < $limit} {
       lappend faults "$key slack [format %.3f [dict get $output $key]] ns, below [format %.3f $limit] ns"

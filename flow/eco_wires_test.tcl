@@ -101,6 +101,9 @@ check antennas_as_before [llength [eco_faults [dict replace $input antennas 3] $
 check more_antennas [llength [eco_faults [dict replace $input antennas 3] $good 0 4]] 1
 check no_input_antennas [llength [eco_faults [dict remove $input antennas] $good 0 0]] 1
 check same_setup_miss [llength [eco_faults $input [dict replace $good setup_slow -0.028] 0 0]] 0
+check slack_left_over [llength [eco_faults $input [dict replace $good hold_slow -0.057] 0 0 {}]] 0
+check slack_left_router [llength [eco_faults $input [dict replace $good hold_slow -0.057] 3 0 {}]] 1
+check zero_floor [llength [eco_faults [dict replace $input setup_slow 0 hold_fast 0] [dict replace $good hold_fast -0.001] 0 0]] 1
 
 puts "$passed passed, $failed failed"
 if {$failed} {

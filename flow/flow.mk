@@ -38,7 +38,7 @@ grt: flow-views
 	$(call FLOW_STAGE,grt)
 
 # ORFS's detailed route and fill stop at 5_3_fillcell.odb. The post-route
-# repair then writes 5_route.odb and 5_route.sdc, which the finish stage reads
+# repair and its touch-up then write 5_route.odb and 5_route.sdc, which the finish stage reads
 # in place of ORFS's copies of the unrepaired database. The repair runs in a
 # make of its own, so that it sees the dates that the stamps have just set.
 FLOW_ROUTE = $(FLOW_ORFS) 5_3_fillcell && \
@@ -210,7 +210,18 @@ $(FLOW_ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb
 	  RSD_ECO_INPUT=$< RSD_ECO_OUTPUT=$@ RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc
 	test -s $@
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_ECO_RESULT)
+# Touch-up on the post-route stage's own extraction: setup and hold repair
+# where that stage's estimates of the clock nets that it split fell short.
+# Same thread count as the post-route stage.
+FLOW_TOUCHUP_RESULT = $(FLOW_RESULTS)/5_5_eco_touchup.odb
+
+$(FLOW_TOUCHUP_RESULT): $(FLOW_ECO_RESULT)
+	rm -f $@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(FLOW_ORFS) run NUM_CORES=$(FLOW_ECO_CORES) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_5_eco_touchup \
+	  RSD_ECO_INPUT=$< RSD_ECO_OUTPUT=$@ RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc
+	test -s $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_TOUCHUP_RESULT)
 	cp $< $@
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 

@@ -28,9 +28,10 @@ STAGES = [
      ["flow/global_route.tcl", "flow/layer_rc.tcl", "flow/antennas.tcl", "flow/grt_repair.tcl",
       "flow/split_or_gates.tcl"]),
     ("route", ["5_2_route.odb", "5_3_fillcell.odb"], []),
-    ("eco_route", ["5_4_eco_route.odb", "5_route.odb", "5_route.sdc"],
+    ("eco_route", ["5_4_eco_route.odb"],
      ["flow/eco_route.tcl", "flow/eco_clock.tcl", "flow/eco_extract.tcl", "flow/eco_wires.tcl",
-      "flow/eco_wires_test.tcl"]),
+      "flow/eco_wires_test.tcl", "flow/eco_procs.tcl"]),
+    ("eco_touchup", ["5_5_eco_touchup.odb", "5_route.odb", "5_route.sdc"], ["flow/eco_touchup.tcl"]),
     ("finish", ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.gds"], []),
 ]
 COMMON = ["flow/config.mk", "design.json"]

@@ -1,0 +1,240 @@
+# Procedures of the post-route stages (flow/eco_route.tcl and
+# flow/eco_touchup.tcl)
+
+# Print the minutes since the start
+proc eco_step {label} {
+  puts "eco: [format %6.1f [expr {([clock seconds] - $::stage_start) / 60.0}]] min: $label"
+}
+
+# Extract a database in a session of its own
+# Extraction rewrites the wires of the database it runs on, and the detailed
+# router then stops on them (DRT-1010), so the database that is routed again
+# is never extracted here.
+proc eco_extract {odb label} {
+  set stem $::env(OBJECTS_DIR)/5_4_eco_$label
+  exec env RSD_ECO_EXTRACT_ODB=$odb RSD_ECO_EXTRACT_STEM=$stem $::env(OPENROAD_EXE) -no_init \
+    -threads $::env(NUM_CORES) -exit $::env(RSD_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+  eco_step "extracted the $label database"
+  return $stem
+}
+
+# Read the parasitics of each corner
+proc eco_read_parasitics {stem} {
+  foreach corner {slow fast} {
+    if {![file exists ${stem}_$corner.spef]} {
+      error "eco: no parasitics in ${stem}_$corner.spef"
+    }
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# Count the markers of a router report
+proc eco_drc_count {report} {
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+# Sort the nets over a slew or capacitance limit into clock and data nets
+# Clock nets belong to the tree and are only reported here.
+proc eco_limit_nets {report} {
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+  set nets [dict create data {} clock {} capacitance {}]
+  foreach item [eco_limit_pins $report] {
+    lassign $item check name
+
+    # Look the pin up through its instance, since a pattern misses bus bits
+    set split [string last / $name]
+    if {$split < 0} {
+      set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    } else {
+      set cell [get_cells -quiet [string map {[ \\[ ] \\]} [string range $name 0 $split-1]]]
+      set pin {}
+      foreach candidate [get_pins -quiet -of_objects $cell] {
+        if {[get_property $candidate lib_pin_name] eq [string range $name $split+1 end]} {
+          set pin $candidate
+        }
+      }
+    }
+    set net {}
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net eq ""} {
+      error "eco: no net found for $name in $report"
+    }
+    set kind [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? "clock" : "data"}]
+    if {[get_full_name $net] ni [dict get $nets $kind]} {
+      dict lappend nets $kind [get_full_name $net]
+    }
+    if {$kind eq "data" && $check eq "capacitance"} {
+      dict lappend nets capacitance [get_full_name $net]
+    }
+  }
+  return $nets
+}
+
+# Report slack at each corner and the nets over their limits
+proc eco_state {label} {
+  set nets [eco_limit_nets $::env(REPORTS_DIR)/5_4_eco_limits.rpt]
+  set state [dict create]
+  foreach corner {slow fast} {
+    dict set state setup_$corner [sta::worst_slack -max -scene $corner]
+    dict set state hold_$corner [sta::worst_slack -min -scene $corner]
+  }
+  dict set state tns [sta::total_negative_slack -max]
+  dict set state data_nets [llength [dict get $nets data]]
+  dict set state clock_nets [llength [dict get $nets clock]]
+  puts "eco: $label: setup WNS [format %.3f [dict get $state setup_slow]] ns slow,\
+    [format %.3f [dict get $state setup_fast]] ns fast, TNS [format %.3f [dict get $state tns]] ns,\
+    hold WNS [format %.3f [dict get $state hold_slow]] ns slow, [format %.3f [dict get $state hold_fast]] ns fast,\
+    nets over a slew or capacitance limit: [dict get $state data_nets] data, [dict get $state clock_nets] clock,\
+    cells [llength [[ord::get_db_block] getInsts]]"
+  foreach name [lrange [dict get $nets data] 0 9] {
+    puts "eco: $label: data net over its limit: $name"
+  }
+  return $state
+}
+
+# Return the pins of a net by name
+proc eco_net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+# Route in detail
+# Check the wires before each run, since one that the router reads as a
+# diagonal stops it in its first iteration. Such nets are unrouted.
+proc eco_detailed_route {label} {
+  set diagonal [eco_diagonal_nets [ord::get_db_block]]
+  puts "eco: $label: [llength $diagonal] nets with a diagonal segment"
+  foreach net $diagonal {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set report $::env(REPORTS_DIR)/5_4_eco_drc_$label.rpt
+  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
+    -or_seed $::env(OR_SEED) -verbose 1
+  set count [eco_drc_count $report]
+  eco_step "detailed route $label: $count violations"
+  return $count
+}
+
+# Record each cell's master, location and orientation by name
+proc eco_cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Record each net's pins by name
+proc eco_net_states {block} {
+  set states [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set states [$net getName] [eco_net_pins $net]
+    }
+  }
+  return $states
+}
+
+# Legalize only new and resized cells
+# Every cell that repair left alone is locked around the placer and placed
+# again after it, so that the routing of untouched nets stays valid.
+proc eco_legalize {block before} {
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      incr changed
+    }
+  }
+  source $::env(RSD_FLOW_DIR)/padding.tcl
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco: legalized $changed new or resized cells"
+}
+
+# Unroute each net whose pins changed or whose cells changed or moved
+proc eco_unroute {block before pins_before} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $state} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open_nets
+    }
+  }
+  puts "eco: unrouted $unrouted nets, $open_nets nets without wires in all"
+}
+
+# Route in detail, then repair antennas until clean, up to five rounds
+# Returns the router's violations and the antenna rounds. A margin of 10% on
+# the ratio, as at global route, since each round costs a whole detailed
+# route: without it, one of six nets failed again in a second round on run
+# r11's database. On run r12's database three rounds left two nets. Routing
+# the nets still over afresh in later rounds made the router move their
+# neighbours (13 nets over after the second such round), so the later rounds
+# only add diodes.
+proc eco_route_antennas {prefix} {
+  set violations [eco_detailed_route ${prefix}first]
+  set round 0
+  while {[check_antennas] > 0 && $round < 5} {
+    incr round
+    repair_antennas -ratio_margin 10
+    set violations [eco_detailed_route ${prefix}antenna_$round]
+  }
+  return [list $violations $round]
+}
+
+# Fill, join the supplies and write the database
+proc eco_fill_write {output} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  write_db $output
+  eco_step "wrote $output"
+}
