@@ -163,10 +163,17 @@ $(ECO_RESULTS)/5_eco_layout.odb: $(ECO_RESULTS)/eco_patch.tcl eco/eco_flow.tcl e
 
 # Repair slew, capacitance and setup on the patched layout, within the
 # cells that the specification leaves to the ECO
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_layout.odb eco/eco_repair.tcl
+$(ECO_RESULTS)/6_0_eco_repair.odb: $(ECO_RESULTS)/5_eco_layout.odb eco/eco_repair.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
 	  RSD_ECO_BASE=$(ECO_BASE_ODB) RSD_ECO_INPUT=$< RSD_ECO_SDC=$(ECO_BASE_SDC) RSD_ECO_OUTPUT=$@ \
 	  RSD_ECO_LIMIT=$(ECO_CELL_LIMIT)
+
+# The base's touch-up stage on the repaired ECO layout: its antenna rounds
+# load long nets after its repair (run r15: two data pins at 0.77 ns of
+# slew on its last extraction)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_repair.odb flow/eco_touchup.tcl flow/eco_procs.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=eco_touchup \
+	  RSD_ECO_INPUT=$< RSD_ECO_OUTPUT=$@ RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
 

@@ -62,10 +62,14 @@ eco_read_parasitics $stem
 eco_step "estimates from the global route"
 
 # Repair slew and capacitance, then setup and hold
-# The margins are those of the post-route stage: only the nets that repair
-# changes carry estimates.
-set ::env(SLEW_MARGIN) 10
-set ::env(CAP_MARGIN) 10
+# Slew and capacitance are repaired to the limits themselves: each net over
+# one carries its extracted values, and a buffer splits it into two nets far
+# under it, whereas the post-route stage's 10% margin, on the ECO layout,
+# would take in nets that are not over (run r15's ECO repair left 115 data
+# nets over 80% of the slew limit). Setup and hold keep the post-route
+# stage's margins, since only the nets that repair changes carry estimates.
+set ::env(SLEW_MARGIN) 0
+set ::env(CAP_MARGIN) 0
 if {[dict get $input_state data_nets] > 0} {
   repair_design_helper
   eco_state "after design repair"
