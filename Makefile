@@ -173,7 +173,7 @@ $(ECO_RESULTS)/6_0_eco_repair.odb: $(ECO_RESULTS)/5_eco_layout.odb eco/eco_repai
 # slew on its last extraction)
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_repair.odb flow/eco_touchup.tcl flow/eco_procs.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=eco_touchup \
-	  RSD_ECO_INPUT=$< RSD_ECO_OUTPUT=$@ RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc
+	  RSD_ECO_INPUT=$< RSD_ECO_OUTPUT=$@ RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc RSD_TOUCHUP_ESTIMATE=placement
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
 

@@ -56,8 +56,15 @@ check_placement
 
 # Estimate new nets from the incremental global route, and keep every other
 # net on its extracted values (see flow/eco_route.tcl)
+# On the ECO's database some nets' global routes reach only part of their
+# pins, and repair_design stopped on one (RSZ-0074, run r15), so the ECO's
+# rule asks for placement estimates (RSD_TOUCHUP_ESTIMATE=placement).
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {[info exists ::env(RSD_TOUCHUP_ESTIMATE)] && $::env(RSD_TOUCHUP_ESTIMATE) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 eco_read_parasitics $stem
 eco_step "estimates from the global route"
 
