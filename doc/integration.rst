@@ -7,7 +7,7 @@ the buffer manager, which takes the output stream on the east. APB and the
 reread handshake come from the north, and the clock, resets and test ports
 from the south.
 
-The figures in these notes come from run r14 (release 1.1, its sign-off runs
+The figures in these notes come from run r15 (release 1.2, its sign-off runs
 ``rsd-base`` and ``rsd-eco`` and the views that ``make handoff`` wrote from
 its databases) unless another run is named.
 
@@ -40,27 +40,27 @@ balance to.
      - ``clk`` earliest to latest in the timing model
      - ``pclk`` mean arrival at the registers
    * - ss_100C_1v60
-     - 3.240 ns
-     - 2.560 to 3.639 ns
-     - 0.560 ns
+     - 3.238 ns
+     - 2.564 to 3.732 ns
+     - 0.561 ns
    * - tt_025C_1v80
-     - 1.807 ns
-     - 1.440 to 2.028 ns
+     - 1.808 ns
+     - 1.442 to 2.105 ns
      - 0.323 ns
    * - ff_n40C_1v95
      - 1.184 ns
-     - 0.944 to 1.325 ns
-     - 0.222 ns
+     - 0.944 to 1.368 ns
+     - 0.223 ns
 
-The figures are those of the base in run r14. Every figure is a rising edge
+The figures are those of the base in run r15. Every figure is a rising edge
 from the clock pin, with the SDC's 5% derate. The mean arrivals are printed
 by the sessions that write the timing models and listed in the hand-off's
 manifest. The ranges are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which leave out the macros' clock pins. Sign-off
 reads its mean arrivals with a buf_4 driving each clock pin, as its SDC sets,
 and so gives 3.31 ns for ``clk`` at ss_100C_1v60. On sign-off's slow-corner
-extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 3.894 ns
-with the macros counted, and a skew of 1.133 ns. Both are over the
+extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 3.992 ns
+with the macros counted, and a skew of 1.226 ns. Both are over the
 specification's 3.5 ns and 0.7 ns (see Open items). The ECO revision keeps
 the base's tree, and its new flops hang on existing leaves.
 
@@ -200,7 +200,7 @@ Every one of the 9,069 flops is a scan flop and in a chain, and no chain
 inverts. The SRAMs are in no chain. The figures come from ``make scan-flush``
 on r11's 6_final.odb, which also shifted a pattern through every chain. The
 chains were stitched by placement, so their order and lengths differ from
-run to run (r14: 1,126 or 1,127 flops a core chain), and the ECO revision
+run to run (r15: 1,126 or 1,127 flops a core chain), and the ECO revision
 adds flops to them (r14's ECO: up to 1,140).
 
 Timing views and corners
@@ -330,25 +330,26 @@ beside the base's.
 Open items
 ----------
 
-Neither revision is signed off. Both sign-off runs of r14 gave SIGNOFF OPEN
-with electrical open. These items stand on the pending list:
+The base is signed off: its sign-off run of r15 gave SIGNOFF PASS. The ECO
+revision's gave SIGNOFF OPEN with electrical open on one pin. These items stand on the pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Revision
-     - r14 figure
+     - r15 figure
      - Limit
      - What it means at the chip
    * - slew, ss_100C_1v60
-     - both
-     - 2 pins, 0.7504 ns (base), 0.7507 ns (ECO)
+     - ECO
+     - 1 pin, ``u_input/place40109/A``, 0.772 ns
      - 0.75 ns
-     - internal: one clock branch net of the buffer clock round the macros
+     - internal: a data net of the input stage, loaded by the ECO's repair
+       and antenna diodes
    * - clock insertion and skew of ``clk``
      - both
-     - 3.894 and 1.133 ns (base), 3.891 and 1.128 ns (ECO)
+     - 3.992 and 1.226 ns (base), 3.997 and 1.231 ns (ECO)
      - 3.5 and 0.7 ns
      - balance to the figures under Clock insertion delay
 

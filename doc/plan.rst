@@ -699,16 +699,28 @@ routed database before it repairs data paths (``flow/eco_clock.tcl``):
 
 - the driver of each clock net over 90% of the 0.75 ns slew limit at the
   slow corner is sized up, up to clkbuf_16;
-- a clock net still over the limit with a clkbuf_16 driver gets a
-  clkbuf_16 halfway along its route. Such a buffer adds 0.3 to 0.4 ns to
-  every sink below it, so nets under the limit get none: a trial that also
-  buffered nets within 10% of it lost 0.44 ns of setup (run r14's record);
+- a clock net over 97% of the limit (0.7275 ns) with a clkbuf_16 driver
+  gets a clkbuf_16 halfway along its route. Such a buffer adds 0.3 to 0.4 ns
+  to every sink below it: a trial that buffered nets from 90% of the limit
+  lost 0.44 ns of setup (run r14's record). The 3% covers the antenna rounds
+  that come after the clock repair, which took the buffer clock's branch 4
+  from 0.736 to 0.7504 ns in run r14;
 - each port register of ``clk`` that arrives more than 0.4 ns before the
   mean of all ``clk`` registers gets a delay in front of it, a clkbuf_16 for
   a leaf group or a clkbuf_2, clkdlybuf4s15, 25 or 50 for a single register,
   because the port budgets assume the mean arrival. The global-route stage
   compares with the mean of the port registers alone, which sits 0.3 to
   0.4 ns earlier, so it left the drain's skid registers early in run r13.
+
+A clock buffer moves every sink below it, and the stage times the split
+nets on global-route estimates until its last extraction. In run r15 its
+hold repair read +0.052 ns at the fast corner on those estimates and
+-0.042 ns extracted, at the write data pins of ``u_buffer/g_macro[6]``,
+whose macro clock came to sit 0.6 ns later behind the new buffer on branch
+4. A touch-up stage (``flow/eco_touchup.tcl``) therefore follows: it
+extracts the stage's routed database, repairs setup and hold with every
+unchanged net on its extracted values, routes the changed nets with the
+same antenna rounds, and fails unless every slack ends at zero or above.
 
 In run r14 the stage sized up 4 drivers, buffered one branch, delayed 24
 groups of port registers, and took the port skew of ``clk`` from r13's
@@ -717,6 +729,13 @@ groups of port registers, and took the port skew of ``clk`` from r13's
 specification's 3.5 and 0.7 ns. One net of the buffer clock's branch 4 ends
 at 0.7504 ns of slew, since the stage's antenna rounds come after its clock
 repair.
+
+In run r15, with the bound at 97%, the stage buffered three branches (the
+row clock's 0 and 1, the buffer clock's 4), and the touch-up added 26 hold
+buffers: no pin over the slew limit at any corner, port skew 0.314 ns, and
+the base signed off. The buffers took the latest sinks later, so the
+insertion and skew of ``clk`` rose to 3.992 and 1.226 ns on sign-off's
+extraction, still misses of the own script.
 
 The picture shows the trunk, branch and tap nets of run r11's tree stage as straight
 lines from driver to load over the macro outlines: ungated clock black, row

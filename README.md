@@ -12,54 +12,55 @@ and counts them on APB.
 
 ![Units of the routed block](doc/images/units.png)
 
-The picture shows the base's routed database of run r13 with its units by
-colour: the three macro rows, the row path in the north, the column solver
-and register file in the north-east, most of the column lanes' cells in the
-west zone (the plan gives them the east zone, and no placement region holds
-them there), the buffer's logic in the channels, and the clock tree's root,
-trunk and branch nets fanning out from the clock pin at the centre of the
-south edge (`make unit-image`). Run r14's stages up to global route gave
-r13's figures, and its post-route stage added clock buffers and delays; the
-picture was not drawn again.
+The picture shows the base's routed database of run r15 (commit 53e5108)
+with its units by colour: the three macro rows, the row path in the north,
+the column solver and register file in the north-east, most of the column
+lanes' cells in the west zone (the plan gives them the east zone, and no
+placement region holds them there), the buffer's logic in the channels, and
+the clock tree's root, trunk and branch nets fanning out from the clock pin
+at the centre of the south edge (`make unit-image`).
 
 ## Status
 
-Release 1.1 is described in `doc/release.rst`. Neither revision is signed
-off: each has one open check, electrical, on the same two clock pins. Both
-were built by run r14 (`runs/r14-clock-repair.rst`) in a clean clone of
-commit 149a770: the base's flow to GDS, then the ECO on that routed
-database.
+Release 1.2 is described in `doc/release.rst`. The base is signed off:
+`signoff run` gives SIGNOFF PASS on it, and so does `signoff run
+--release`. The ECO revision is not: one pin of a base net that the ECO's
+repair held is over the slew limit at the slow corner. Both were built by
+run r15 (`runs/r15-touch-up.rst`) in a clean clone: the base's flow to GDS
+(commit bb7876d, restarted at 53e5108 from the post-route stage), then the
+ECO on that routed database (commit 0198751 for its touch-up stage).
 
 | Revision | `signoff run` | `signoff run --release` | Open |
 |---|---|---|---|
-| base | SIGNOFF OPEN, 27 passed | SIGNOFF FAIL (electrical) | slew at the slow corner on 2 pins of one clock net (0.7504 ns against 0.75 ns); own script: clock insertion and skew |
-| ECO | SIGNOFF OPEN, 28 passed | SIGNOFF FAIL (electrical) | the base's 2 slew pins (0.7507 ns), since its clock tree is frozen; own script: clock insertion and skew |
+| base | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | own script: clock insertion and skew |
+| ECO | SIGNOFF OPEN, 28 passed | running when this was written; not recorded | slew at the slow corner on 1 pin, `u_input/place40109/A` (0.772 ns against 0.75 ns); own script: clock insertion and skew |
 
-Closed since release 1.0 (run r13): on the base, the port skew of `clk`
-(post-route clock repair); on the ECO, setup, antennas, the typical clock pin
-slew, the port skew and its own slew pins (smaller patch, antenna repair
-that no longer crashes). DRC, LVS, routing, IR drop, equivalence, the RTL
-proof, the gate-level bench, coverage and the mutant bar pass on both
-revisions. Each open item stands in `signoff/pending` with its figure and the
-attempts made on it.
+Closed since release 1.1 (run r14): on the base, the slew of the buffer
+clock's branch 4 (a clock buffer from 97% of the limit) and the hold that
+the new clock buffers cost (a touch-up stage on the routed database's own
+extraction); on the ECO, the base's two clock pins and its own ECO net over
+the slew limit. DRC, LVS, routing, IR drop, equivalence, the RTL proof, the
+gate-level bench, coverage and the mutant bar pass on both revisions. Each
+open item stands in `signoff/pending` with its figure and the attempts made
+on it.
 
-| Target | Limit | Base, r14 | ECO, r14 |
+| Target | Limit | Base, r15 | ECO, r15 |
 |---|---|---|---|
 | Input throughput, bench `workload` | 4.0 bytes/cycle | 4.000 | 4.000 |
 | First byte after last input | 2,000 cycles | 373 | 373 |
 | RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | 100%, 100% |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| Setup slack, slow corner, sign-off extraction | 0 | +0.158 ns | +0.138 ns |
-| Hold slack, fast corner | 0 | +0.067 ns | +0.068 ns |
-| Slew over 0.75 ns, slow / typical / fast | 0 pins | 2 / 0 / 0 (one clock net, 0.7504 ns, miss) | 2 / 0 / 0 (the base's net, 0.7507 ns, miss) |
+| Setup slack, slow corner, sign-off extraction | 0 | +0.109 ns | +0.152 ns |
+| Hold slack, fast corner | 0 | +0.055 ns | +0.054 ns |
+| Slew over 0.75 ns, slow / typical / fast | 0 pins | 0 / 0 / 0 | 1 / 0 / 0 (0.772 ns, miss) |
 | Capacitance over the limits | 0 pins | 0 | 0 |
-| Clock pin slew at typical | 150 ps | 126.17 ps | 126.17 ps |
-| Port skew of `clk`, slow corner | 0.5 ns | 0.316 ns | 0.316 ns |
-| Clock insertion and skew of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns, 0.7 ns | 3.894 and 1.133 ns (miss) | 3.891 and 1.128 ns (miss, the base's tree) |
+| Clock pin slew at typical | 150 ps | 126.16 ps | 126.16 ps |
+| Port skew of `clk`, slow corner | 0.5 ns | 0.314 ns | 0.315 ns |
+| Clock insertion and skew of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns, 0.7 ns | 3.992 and 1.226 ns (miss) | 3.997 and 1.231 ns (miss, the base's tree) |
 | Antenna nets | 0 | 0 | 0 |
 | Die area | 6.31 mm2 | 6.308 mm2 | 6.308 mm2 (outline frozen) |
-| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 placed at five lanes (plan, Units) | 64,541 | 64,772 |
-| ECO cells added plus moved | 300 | | 179 (179 added, 0 moved; diodes not counted) |
+| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 placed at five lanes (plan, Units) | 64,569 | 64,785 |
+| ECO cells added plus moved | 300 | | 183 (sign-off's count; diodes not counted) |
 | Utilization after routing | 70% | 49.83% | 49.87% |
 | Idle standard-cell power against full load | 15% | 5.1% (estimate) | 5.2% (estimate) |
 | Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,126 to 1,127 flops a core chain) | pass (1,126 to 1,140 flops a core chain) |
@@ -67,11 +68,11 @@ attempts made on it.
 | DRC, LVS | none | 0 markers, clean | 0 markers, clean |
 | Static IR drop | 3% per rail | 0.039% (estimate: typical-only SRAM model) | 0.039% (estimate) |
 
-Every figure comes from run r14, whose sign-off runs used signoff 1.6d at 4
-jobs. Power, IR drop and SRAM timing rest on the SRAM's typical-only model and
-are estimates. CI (`bash .ci/run`) passed 14 of 14 in 1,018 s in a clean
-clone of commit 5108533 with an empty HOME, beside r13's post-route repair
-and ECO runs; it was not run again for release 1.1.
+Every figure comes from run r15, whose recorded sign-off runs used signoff
+1.6d at 4 jobs (base) and 6 jobs (ECO). Power, IR drop and SRAM timing rest
+on the SRAM's typical-only model and are estimates. CI (`bash .ci/run`)
+passed on commit af2d3e7 (release 1.1) in 1,116 s on the CI service; it was
+not run by hand for release 1.2.
 
 The RTL was frozen at commit b5267b0 and changed twice since, each time for a
 setup miss of a sign-off report: the buffer gate's enable and the fill's claim
@@ -108,7 +109,7 @@ matches with it), KLayout, and the sky130A PDK with its SRAM macros in
 | `make model-test` | tests of the Python reference model |
 | `make cases` | regenerates the bench's case files from the model |
 | `make bench` | `signoff run signoff/rsd.toml --only lock,design,bench` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the base's flow stages, into `build/flow`, each restarted from the first stage whose committed inputs changed; `route` ends with the post-route repair stage |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the base's flow stages, into `build/flow`, each restarted from the first stage whose committed inputs changed; `route` ends with the post-route repair and touch-up stages |
 | `make eco-rtl` | the ECO revision's RTL and bench, patched from `eco/` onto copies under `build/eco` |
 | `make eco-flow` | the ECO revision on the base's routed database: synthesis, patch, layout, repair, finish, then its own checks (every endpoint against the ECO synthesis, scan flush) |
 | `make signoff` | both revisions to GDS, `signoff run` on each, then the figure scripts on each (`SIGNOFF_ARGS=--record` records the figures) |
