@@ -38,7 +38,7 @@ Contents
    * - Sign-off configurations and open items
      - ``signoff/rsd.toml``, ``signoff/rsd_eco.toml``, ``signoff/pending``
    * - Hand-off views of both revisions (written and checked from run
-       r15's databases: PASS for the base; the ECO's were being written when this was committed)
+       r15's databases: PASS for each)
      - ``make handoff``, into ``build/handoff/base`` and ``build/handoff/eco``
    * - Documents
      - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``,

@@ -198,8 +198,9 @@ no midpoint buffering of the nets that ``repair_design`` leaves, as the
 base's post-route stage has. That is the next step; it was not tried for
 want of time.
 
-``signoff run signoff/rsd_eco.toml --release`` and ``make handoff-eco``
-were running when this record was committed.
+``make handoff-eco`` passed (mean ``clk`` arrival 3.239 ns slow, 1.808 ns
+typical, 1.184 ns fast). ``signoff run signoff/rsd_eco.toml --release`` was
+running when this record was committed.
 
 Commits after 53e5108 change the touch-up stage only where the base's run
 does not pass: its slew and capacitance margins, used only when a data net
