@@ -78,7 +78,7 @@ followed by the same touch-up.
      - SIGNOFF PASS: 29 passed
    * - ECO
      - SIGNOFF OPEN: 28 passed; electrical open
-     - not recorded (running when this was committed)
+     - SIGNOFF FAIL: 29 passed; electrical failed
 
 The lock check was not applicable in the clone, which has no lock folder
 beside it; ``signoff run --only lock`` passes in the project's own checkout.

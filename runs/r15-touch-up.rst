@@ -199,8 +199,8 @@ base's post-route stage has. That is the next step; it was not tried for
 want of time.
 
 ``make handoff-eco`` passed (mean ``clk`` arrival 3.239 ns slow, 1.808 ns
-typical, 1.184 ns fast). ``signoff run signoff/rsd_eco.toml --release`` was
-running when this record was committed.
+typical, 1.184 ns fast). ``signoff run signoff/rsd_eco.toml --release -j 4`` ended with SIGNOFF FAIL
+on electrical alone (29 passed): the release bars fail the open pin.
 
 Commits after 53e5108 change the touch-up stage only where the base's run
 does not pass: its slew and capacitance margins, used only when a data net

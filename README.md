@@ -33,7 +33,7 @@ ECO on that routed database (commit 0198751 for its touch-up stage).
 | Revision | `signoff run` | `signoff run --release` | Open |
 |---|---|---|---|
 | base | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | own script: clock insertion and skew |
-| ECO | SIGNOFF OPEN, 28 passed | running when this was written; not recorded | slew at the slow corner on 1 pin, `u_input/place40109/A` (0.772 ns against 0.75 ns); own script: clock insertion and skew |
+| ECO | SIGNOFF OPEN, 28 passed | SIGNOFF FAIL (electrical), 29 passed | slew at the slow corner on 1 pin, `u_input/place40109/A` (0.772 ns against 0.75 ns); own script: clock insertion and skew |
 
 Closed since release 1.1 (run r14): on the base, the slew of the buffer
 clock's branch 4 (a clock buffer from 97% of the limit) and the hold that
