@@ -108,9 +108,9 @@ clean: flow-clean
 # ECO revision's RTL and bench, patched onto copies of the base
 # Patches must apply exactly (no fuzz), so that a base change under a hunk
 # stops the build instead of landing the hunk in the wrong place. The copy's
-# design.json lists the patched files relative to the repository. The bench's
-# ECO test (+test=mixed_limit) is an extra bench in signoff/rsd_eco.toml,
-# since design.json holds at most twelve runs and the base has twelve.
+# design.json lists the patched files relative to the repository. The bench
+# patch puts the ECO's mixed-limit checks into the limits run, since
+# design.json holds at most twelve runs and the base has twelve.
 ECO_WORK ?= build/eco
 ECO_RTL_PATCHES = eco/rtl.patch
 ECO_TB_PATCHES = eco/tb.patch
@@ -154,8 +154,21 @@ $(ECO_WORK)/design.json: $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES)
 $(ECO_RESULTS)/1_synth.odb: $(ECO_WORK)/design.json | flow-views
 	$(ECO_ORFS) synth
 
+# Write the patch with the sign-off [frozen] table that names its cells, and
+# stop when that table differs from the committed one
+# The patch is removed on a difference, so that the next make compares again.
+ECO_FROZEN = $(ECO_RESULTS)/rsd_eco_frozen.toml
 $(ECO_RESULTS)/eco_patch.tcl: $(ECO_RESULTS)/1_synth.odb $(ECO_BASE_ODB) eco/eco_patch.py
-	TMPDIR=/tmp openroad -python -no_init -exit $(FLOW_ROOT)/eco/eco_patch.py --base $(ECO_BASE_ODB) $(ECO_PATCH_ARGS) --out $@
+	TMPDIR=/tmp openroad -python -no_init -exit $(FLOW_ROOT)/eco/eco_patch.py --base $(ECO_BASE_ODB) $(ECO_PATCH_ARGS) \
+	  --out $@ --frozen $(ECO_FROZEN)
+	@if ! diff -u signoff/rsd_eco_frozen.toml $(ECO_FROZEN); then \
+	  rm -f $@; \
+	  echo "eco-patch: FAIL $(ECO_FROZEN) differs from signoff/rsd_eco_frozen.toml"; \
+	  echo "eco-patch: if the new patch is right, copy the new table with"; \
+	  echo "  cp $(ECO_FROZEN) signoff/rsd_eco_frozen.toml"; \
+	  exit 1; \
+	fi
+	@echo "eco-patch: $(ECO_FROZEN) matches signoff/rsd_eco_frozen.toml"
 
 $(ECO_RESULTS)/5_eco_layout.odb: $(ECO_RESULTS)/eco_patch.tcl eco/eco_flow.tcl eco/eco_edits.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_flow.tcl RUN_LOG_NAME_STEM=eco_layout \

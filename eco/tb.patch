@@ -90,7 +90,24 @@
      note($sformatf("counters match: %0d SDSs, %0d failed, %0d rereads, %0d framing errors",
                     model_counter[COUNT_SDS], model_counter[COUNT_FAILED_SDS], model_counter[COUNT_REREADS],
                     model_counter[COUNT_FRAMING]));
-@@ -1334,6 +1340,97 @@
+@@ -882,13 +888,15 @@
+     check_counters();
+   endtask
+ 
+-  // Run: SDSs on the correction limits, with prompt acknowledges
++  // Run: SDSs on the correction limits, with prompt acknowledges, then each alone for its mixed-limit count
+   task automatic run_limits();
+     load_case(0, "limits");
+     start_run();
++    check_register("MIXED_LIMIT_COUNT after reset", ADDRESS_MIXED_LIMIT_COUNT, '0);
+     send_sequence(0, 0, case_sds[0]);
+     wait_drained();
+     check_counters();
++    check_mixed_limit();
+   endtask
+ 
+   // Run: long and short output stalls until the input stalls too
+@@ -1334,6 +1342,95 @@
      check_counters();
    endtask
  
@@ -109,8 +126,8 @@
 +    end
 +  endtask
 +
-+  // Run: the mixed-limit count of each SDS, read while it is decoded and after it is out
-+  task automatic run_mixed_limit();
++  // Read the mixed-limit count of each SDS while it is decoded and after it is out
++  task automatic check_mixed_limit();
 +    bit complete;
 +    bit error;
 +    int reads;
@@ -120,12 +137,10 @@
 +    int second;
 +    logic [7:0] previous;
 +    logic [7:0] count;
-+    load_case(0, "limits");
-+    start_run();
-+    check_register("MIXED_LIMIT_COUNT after reset", ADDRESS_MIXED_LIMIT_COUNT, '0);
 +
 +    // Send each SDS alone, polling the register until its last word is out
-+    previous = '0;
++    note($sformatf("sending %0d SDSs one at a time, reading MIXED_LIMIT_COUNT in flight", case_sds[0]));
++    previous = model_mixed_limit;
 +    counted = 0;
 +    erasure_only = 0;
 +    for (int i = 0; i < case_sds[0]; i++) begin
@@ -188,11 +203,3 @@
    task automatic finish_run();
      wait_drained();
      wait_cycles(100);
-@@ -1389,6 +1486,7 @@
-       "core_reset_apb": run_core_reset_apb();
-       "apb_reset": run_apb_reset();
-       "registers": run_registers();
-+      "mixed_limit": run_mixed_limit();
-       "column_tail": run_column_tail();
-       "column_degree": run_column_degree();
-       default: begin
