@@ -9,7 +9,10 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(ROOT, "build/flow/results/sky130hd/rsd/base")
-PLANNED_CELLS = 36000
+
+# Size from the plan's unit counts at five column lanes, in place of the
+# specification's estimate of 36,000 at eight lanes
+PLANNED_CELLS = 57500
 
 # Hold placed cells to the specification's ceiling on cells
 with open(os.path.join(ROOT, "signoff/rsd.limits.toml"), "rb") as handle:
