@@ -86,16 +86,28 @@ figure-tests:
 # on its routed database, then the sign-off command and the figures on each.
 # Every verdict and figure is reported before failing.
 ECO_SIGNOFF_CONFIG = signoff/rsd_eco.toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS = build/logs
 
 signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG)
 
+# Run the base's sign-off and figures beside the ECO's flow, which only reads
+# the base's final database, and print their log once the ECO's flow is done
 signoff: finish
-	@status=0; \
+	@mkdir -p $(SIGNOFF_LOGS); \
+	{ status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory figures VARIANT=base || status=1; \
+	  exit $$status; } > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 & \
+	base=$$!; \
+	echo "signoff: base sign-off and figures in the background, log in $(SIGNOFF_LOGS)/signoff_base.log"; \
+	status=0; \
 	$(MAKE) --no-print-directory eco-flow || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory figures VARIANT=base || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	wait $$base || status=1; \
+	echo "== base sign-off and figures"; \
+	cat $(SIGNOFF_LOGS)/signoff_base.log; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory figures VARIANT=eco || status=1; \
 	exit $$status
 

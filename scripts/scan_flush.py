@@ -118,9 +118,12 @@ def sram_model(folder):
     text = text.replace("parameter VERBOSE = 1 ;", "parameter VERBOSE = 0 ;")
     text = "`timescale 1ns/1ps\n" + text
     os.makedirs(folder, exist_ok=True)
+
+    # Replace the file in one step, since make signoff runs two flushes at once
     if not os.path.exists(out) or open(out).read() != text:
-        with open(out, "w") as handle:
+        with open(f"{out}.{os.getpid()}", "w") as handle:
             handle.write(text)
+        os.replace(f"{out}.{os.getpid()}", out)
     return out
 
 
