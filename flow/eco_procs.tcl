@@ -102,6 +102,90 @@ proc eco_state {label} {
   return $state
 }
 
+# Buffer the data nets that repair_design left over their limits
+# It leaves some long nets alone (run r11: a buf_12 920 um from an SRAM's
+# din0[22], run r15's ECO: a buf_12 1,080 um from its one load). A net over
+# its slew limit gets a buffer halfway from the driver to its loads, moved
+# along that line off the macros, since the placer would move a buffer on a
+# macro far from its estimated place. A net over its capacitance limit gets
+# one beside the driver. The buffer is a buf_16 where either side is still
+# 500 um or longer, as where the net crosses a macro (run r15's ECO: a buf_8
+# 0.27 of the way, west of g_macro[6], left 810 um on met1 and met2 at
+# 0.82 ns), else a buf_8. Returns the count of buffers.
+proc eco_buffer_limit_nets {block report prefix} {
+  set units [$block getDbUnitsPerMicron]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
+    }
+  }
+  set index 0
+  set limit_nets [eco_limit_nets $report]
+  foreach name [dict get $limit_nets data] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+      puts "eco: $name has no single cell driver, left alone"
+      continue
+    }
+    lassign [eco_pin_center $driver $units] driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+      lassign [eco_pin_center $load $units] x y
+      set load_x [expr {$load_x + $x / [llength $loads]}]
+      set load_y [expr {$load_y + $y / [llength $loads]}]
+    }
+    set location [list $driver_x $driver_y]
+    set fractions {0.5}
+    for {set step 1} {$step <= 30} {incr step} {
+      lappend fractions [expr {0.5 - $step / 100.0}] [expr {0.5 + $step / 100.0}]
+    }
+    if {$name in [dict get $limit_nets capacitance]} {
+      set fractions {}
+    }
+    foreach fraction $fractions {
+      set x [expr {$driver_x + $fraction * ($load_x - $driver_x)}]
+      set y [expr {$driver_y + $fraction * ($load_y - $driver_y)}]
+      if {[eco_off_macros $macro_boxes $x $y]} {
+        set location [list $x $y]
+        break
+      }
+    }
+
+    # Size the buffer for the longer side
+    lassign $location x y
+    set span [expr {max(abs($x - $driver_x) + abs($y - $driver_y), abs($load_x - $x) + abs($load_y - $y))}]
+    set cell [expr {$span >= 500 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+    insert_buffer -buffer_cell $cell -net $net -location $location \
+      -buffer_name ${prefix}limit_buffer_$index -net_name ${prefix}limit_net_$index
+    puts "eco: buffered $name with a [string range $cell 17 end] at ([format %.1f $x], [format %.1f $y]) um, [format %.0f $span] um on its longer side"
+    incr index
+  }
+  return $index
+}
+
+# Tell whether a point lies 5 um or more off every macro
+proc eco_off_macros {macro_boxes x y} {
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left - 5 && $x < $right + 5 && $y > $bottom - 5 && $y < $top + 5} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Return the centre of a pin in microns
+proc eco_pin_center {pin units} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
 # Return the pins of a net by name
 proc eco_net_pins {net} {
   set names {}

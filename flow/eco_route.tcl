@@ -118,71 +118,9 @@ repair_design_helper
 eco_state "after design repair"
 
 # Buffer the data nets that repair_design left over their limits
-# It leaves some long nets to macro pins alone (run r11: a buf_12 920 um from
-# an SRAM's din0[22]). A net over its slew limit gets a buf_8 halfway from the
-# driver to its loads, moved along that line off the macros, since the placer
-# would move a buffer on a macro far from its estimated place. A net over its
-# capacitance limit gets one beside the driver.
-set units [$block getDbUnitsPerMicron]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
-  }
-}
-proc eco_off_macros {x y} {
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    if {$x > $left - 5 && $x < $right + 5 && $y > $bottom - 5 && $y < $top + 5} {
-      return 0
-    }
-  }
-  return 1
-}
-proc eco_pin_center {pin} {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
-}
-set index 0
-set limit_nets [eco_limit_nets $::env(REPORTS_DIR)/5_4_eco_limits.rpt]
-foreach name [dict get $limit_nets data] {
-  set net [get_nets $name]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $driver] != 1 || [llength $loads] == 0} {
-    puts "eco: $name has no single cell driver, left alone"
-    continue
-  }
-  lassign [eco_pin_center $driver] driver_x driver_y
-  set load_x 0.0
-  set load_y 0.0
-  foreach load $loads {
-    lassign [eco_pin_center $load] x y
-    set load_x [expr {$load_x + $x / [llength $loads]}]
-    set load_y [expr {$load_y + $y / [llength $loads]}]
-  }
-  set location [list $driver_x $driver_y]
-  set fractions {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8}
-  if {$name in [dict get $limit_nets capacitance]} {
-    set fractions {}
-  }
-  foreach fraction $fractions {
-    set x [expr {$driver_x + $fraction * ($load_x - $driver_x)}]
-    set y [expr {$driver_y + $fraction * ($load_y - $driver_y)}]
-    if {[eco_off_macros $x $y]} {
-      set location [list $x $y]
-      break
-    }
-  }
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -location $location \
-    -buffer_name eco_limit_buffer_$index -net_name eco_limit_net_$index
-  puts "eco: buffered $name at ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) um"
-  incr index
-}
-if {$index > 0} {
-  eco_state "after buffering $index data nets"
+set buffers [eco_buffer_limit_nets $block $::env(REPORTS_DIR)/5_4_eco_limits.rpt eco_]
+if {$buffers > 0} {
+  eco_state "after buffering $buffers data nets"
 }
 
 # Repair setup and hold

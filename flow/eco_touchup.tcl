@@ -79,7 +79,11 @@ set ::env(SLEW_MARGIN) 0
 set ::env(CAP_MARGIN) 0
 if {[dict get $input_state data_nets] > 0} {
   repair_design_helper
-  eco_state "after design repair"
+  set state [eco_state "after design repair"]
+  if {[dict get $state data_nets] > 0} {
+    set buffers [eco_buffer_limit_nets $block $::env(REPORTS_DIR)/5_4_eco_limits.rpt eco_touchup_]
+    eco_state "after buffering $buffers data nets"
+  }
 }
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(HOLD_SLACK_MARGIN) 0.05
@@ -108,10 +112,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_5_eco_touchup_hold_after.rpt
 
 # Judge the result
-# Every slack must end at zero or above, whatever the input's, and routing,
-# antennas and data nets must be no worse than the input's. A fault renames
-# the database so that no later stage takes it.
-set floor [dict replace $input_state setup_slow 0 setup_fast 0 hold_slow 0 hold_fast 0]
+# Every slack must end at zero or above and no data net may stay over a
+# limit, whatever the input's, and routing and antennas must be no worse
+# than the input's. A fault renames the database so that no later stage
+# takes it.
+set floor [dict replace $input_state setup_slow 0 setup_fast 0 hold_slow 0 hold_fast 0 data_nets 0]
 set faults [eco_faults $floor $output_state $violations $antennas]
 if {[llength $faults] > 0} {
   file rename -force $::env(RSD_ECO_OUTPUT) [file rootname $::env(RSD_ECO_OUTPUT)]_failed.odb
