@@ -506,8 +506,9 @@ Clock tree
 ~~~~~~~~~~
 
 The core clock has a tree of fixed depth that the flow builds just before its
-clock tree stage, and the stage's own tree builder is given pclk alone. Every
-sink of clk, register or macro clock pin, is reached through six cells:
+clock tree stage (``flow/clock_trunk.tcl``), and the stage's own tree builder
+is given pclk alone. Every sink of clk, register or macro clock pin, is
+reached through six cells:
 
 .. list-table::
    :header-rows: 1
@@ -548,24 +549,15 @@ a tree of its own, because each one spans most of the die. The column clock,
 for example, has sinks from x = 12 um to x = 2,950 um. A clock's sinks are
 split at the median of the longer side of their bounding box until each group
 fits the leaf's limits, so that each sink hangs on a leaf among its
-neighbours.
-Leaves are grouped under taps, and taps under branches, in the same way. The
-limits are checked on an estimate of the net's capacitance from its pins'
-bounding box at 0.215 fF/um, the platform's clock wire, plus the pin loads.
+neighbours. Leaves are grouped under taps, and taps under branches, in the
+same way. The limits are checked on an estimate of the net's capacitance from
+its pins' bounding box at 0.215 fF/um, the platform's clock wire, plus the pin
+loads. No wider non-default rule is used, and the router takes the tree on
+met3 and met4 like any other clock net.
 
-The gates sit at the centre of the south edge, about 3,600 um from the far
-corners of the core. The platform's clock wire (met3 at 0.157 ohm/um and
-0.215 fF/um, against 0.148 fF/um on met4) holds 430 fF over 2,000 um, and the
-wire's own delay (RC/2) is then about 0.07 ns, so the delay of a long net is
-set by the load on its driver and hardly by the wire. Repeaters would only add
-stages, and the trunk and branch nets share the distance instead. No wider
-non-default rule is used on the trunk for the same reason: it would lower a
-resistance that hardly counts and add capacitance, which does. The router
-takes these nets on met3 and met4 like any other clock net.
-
-Stage delays were measured in OpenSTA on a chain of equal stages, each output
-carrying a lumped load, with the ss_100C_1v60 Liberty (delay / output slew in
-ns):
+The tree was derived from stage delays measured in OpenSTA on a chain of equal
+stages, each output carrying a lumped load, with the ss_100C_1v60 Liberty
+(delay / output slew in ns):
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +595,7 @@ ns):
 
 At the typical corner a clkbuf_16 with 100 fF gives a 0.126 ns slew, which
 sets the leaf's 100 fF against the 150 ps limit on clock pins. The budget of
-the longest path at the slow corner is then:
+the longest path at the slow corner, without the SDC's derate, is then:
 
 .. list-table::
    :header-rows: 1
@@ -633,62 +625,541 @@ the longest path at the slow corner is then:
      -
      - 3.33 ns
 
-This leaves 0.17 ns of the 3.5 ns limit. Nearer sinks would arrive early, so
-after legalization the flow slows the early subtrees. With one timing update
+After legalization the flow slows the early subtrees. With one timing update
 per level (trunks, branches and taps, twice over), each buffer takes the
 smallest clock buffer whose extra delay keeps its latest leaf 0.15 ns ahead of
 the tree's latest, as long as its output slew stays under 0.6 ns at the slow
-corner (below the design limit of 0.75 ns). The extra delay is the table's
-slope between 100 and 200 fF (50 and 100 fF for clkbuf_2) times the net's
-estimated load.
+corner. The extra delay is the table's slope between 100 and 200 fF (50 and
+100 fF for clkbuf_2) times the net's estimated load.
 
-The clock tree stage was run again on the placement of run r10 (flow commit
-e01d893) with this tree in place of the tree builder's, and both trees were
-measured on the stage's database at the slow corner with placement
-parasitics, over all 8,983 sinks of clk. Macro clock pin figures rest on the
-SRAM's typical-only model, so they are estimates.
+On run r10's placement (flow commit e01d893) this tree measured 3.778 ns of
+insertion and 0.867 ns of skew at the clock tree stage, against 5.264 and
+1.356 ns for the tree builder's own tree, and took the worst clock pin slew at
+the typical corner from 0.484 to 0.139 ns. In run r11 it measured 3.912 and
+0.767 ns at the stage, and 4.138 and 1.391 ns after routing on sign-off's
+extraction, because the router takes the upper nets round the macros. It did
+not balance the port registers either, and the port skew of ``clk`` rose to
+0.721 ns against 0.5 ns. The design review (CR-1 to CR-6) lists what the
+derivation lacks.
+
+The tree in run r15
+^^^^^^^^^^^^^^^^^^^
+
+Every net of clk's tree was measured in OpenSTA on run r15's final database
+with sign-off's slow extraction and the SDC that ``make clock-tree`` reads, so
+the delays include the late derate of 1.05. The estimate is the tree's own
+(pins' bounding box at 0.215 fF/um plus the Liberty pin loads), and a stage
+runs from the driver's input to its latest load's input. The trunk and branch
+figures include the sizes that the balancing and the post-route stage chose
+(clkbuf_2 to clkbuf_16).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Run r10's tree
-     - This tree
-   * - Insertion delay
-     - 5.264 ns
-     - 3.778 ns
-   * - Skew
-     - 1.356 ns
-     - 0.867 ns
-   * - Macro clock pins
-     - 4.708 to 4.973 ns
-     - 3.108 to 3.553 ns
-   * - Worst clock pin slew, typical corner
-     - 0.484 ns (58 pins over 0.150 ns)
-     - 0.139 ns (none over)
-   * - Worst tree net slew, slow corner
+   * - Level
+     - Nets
+     - Routed load, min / median / max
+     - Routed / estimated, median (max)
+     - Worst slew
+     - Stage delay
+   * - Root
+     - 1
+     - 29 fF
+     - 0.77
+     - 0.079 ns
+     - 0.245 ns
+   * - Gate and match buffer
+     - 5
+     - 25 / 47 / 89 fF
+     - 0.89 (0.99)
+     - 0.419 ns
+     - 0.396 to 0.621 ns
+   * - Trunk
+     - 30
+     - 55 / 261 / 420 fF
+     - 0.93 (1.94)
+     - 0.687 ns
+     - 0.580 to 0.888 ns
+   * - Branch
+     - 30
+     - 109 / 250 / 401 fF
+     - 0.85 (1.42)
+     - 0.710 ns
+     - 0.576 to 0.939 ns
+   * - Post-route buffer on a branch
+     - 3
+     - 187 / 242 / 274 fF
+     - 0.97 (1.13)
+     - 0.440 ns
+     - 0.617 to 0.689 ns
+   * - Tap
+     - 111
+     - 8 / 159 / 289 fF
+     - 0.90 (1.41)
+     - 0.658 ns
+     - 0.308 to 0.843 ns
+   * - Leaf
+     - 737
+     - 3 / 56 / 112 fF
+     - 0.87 (1.22)
+     - 0.215 ns
+     - 0.226 to 0.530 ns
+   * - Port register delay
+     - 24
+     - 2 / 47 / 81 fF
+     - 0.88 (0.93)
+     - 0.150 ns
+     - 0.248 to 0.495 ns
+
+The estimate is high on most nets, because sign-off finds 0.196 fF/um on the
+tree nets over 200 um (0.176 to 0.214 fF/um between the 10th and 90th
+percentiles), and 0.28 ohm/um on the trunk nets, vias included. The estimate
+is low wherever a straight connection would cross a macro. Such nets run
+longer than the estimate's wire (six trunks, four branches and three taps by
+more than 10%, up to 113%), and every ratio above 1.1 belongs to one of them.
+On the two-pin nets
+(trunks and single-load branches) the shortest path round the macro outlines,
+found on a 5 um grid, predicts the routed length to within 1.01 at the median
+and 1.14 at worst.
+
+Global routing's parasitics follow sign-off closely on the tree. With
+``estimate_parasitics -global_routing`` and the flow's layer values on run
+r15's global-route database, the 168 trunk, branch and tap nets that kept
+their loads correlate at r = 0.98 in capacitance, and sign-off finds 0.94 of
+global route's value at the median (0.56 to 1.11). On the 164 of them whose
+driver kept its size, sign-off's slew is 0.95 of global route's at the median
+and at most 1.12 of it. A check of the limits after global routing is
+therefore good to about 12%.
+
+The 9,026 sinks arrive between 2.765 and 3.992 ns. The macro clock pins
+arrive at 3.186 to 3.913 ns, an estimate, since it rests on the SRAM's
+typical-only model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Earliest
+     - Latest
+     - Mean
+   * - ungated
+     - 698
+     - 2.765 ns
+     - 3.400 ns
+     - 3.216 ns
+   * - row
+     - 2,601
+     - 3.139 ns
+     - 3.897 ns
+     - 3.544 ns
+   * - column
+     - 3,985
+     - 3.114 ns
+     - 3.897 ns
+     - 3.494 ns
+   * - buffer
+     - 1,505
+     - 3.027 ns
+     - 3.992 ns
+     - 3.460 ns
+   * - drain
+     - 237
+     - 2.805 ns
+     - 3.315 ns
+     - 3.188 ns
+
+The latest sink (a read register of ``u_buffer/g_macro[6]`` at x = 618 um,
+y = 1,748 um) and the earliest (a register of ``u_input`` at x = 1,914 um,
+y = 1,720 um) split the skew of 1.226 ns as follows (stage delays along each
+path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Latest sink
+     - Earliest sink
+     - Difference
+   * - Port and root
+     - 0.288 ns
+     - 0.288 ns
+     - 0
+   * - Gate
+     - 0.621 ns (buffer gate, 89 fF)
+     - 0.451 ns (match buffer, 47 fF)
+     - +0.170 ns
+   * - Trunk
+     - 0.683 ns (252 fF)
+     - 0.814 ns (356 fF)
+     - -0.131 ns
+   * - Branch
+     - 0.677 ns (254 fF)
+     - 0.659 ns (152 fF)
+     - +0.018 ns
+   * - Post-route buffer
+     - 0.689 ns (242 fF)
      -
-     - 0.692 ns
-   * - Setup WNS and TNS after the stage, slow corner
-     - -0.030 and -0.030 ns
-     - +0.016 and 0 ns
+     - +0.689 ns
+   * - Tap
+     - 0.627 ns (211 fF)
+     - 0.308 ns (clkbuf_2, 8 fF)
+     - +0.319 ns
+   * - Leaf
+     - 0.408 ns (59 fF)
+     - 0.244 ns (22 fF)
+     - +0.164 ns
+   * - Arrival
+     - 3.992 ns
+     - 2.765 ns
+     - 1.226 ns
 
-This tree still misses both limits, by 0.28 ns in insertion and 0.17 ns in
-skew. On its latest path (to column lanes at x = 2,450 um and y = 1,430 um)
-the gate drives 10 trunk buffers (99 fF, 0.65 ns), and the branch net carries
-449 fF where 330 fF was estimated, so the branch takes 0.91 ns and its
-0.68 ns slew slows the tap to 0.76 ns. The earliest sinks are the drain clock's in the
-east zone (2.910 ns), whose tap and branch nets are too heavy to be slowed
-by a smaller buffer without going over the 0.6 ns slew bound.
+The latest sink lies only 2,610 um of wire from the gates. It is late because
+its gate carries 89 fF and because the post-route stage added a seventh
+stage on its branch. The earliest sink's tap was already reduced to a clkbuf_2, and
+the sink still arrives 0.7 ns ahead of the mean of all sinks (3.473 ns).
 
-In run r11, on its own placement, the tree measured 3.912 ns and 0.767 ns at
-the clock tree stage, and after routing 4.138 ns and 1.391 ns on sign-off's
-extraction: the router takes the trunk, branch and tap nets round the macros,
-which the estimate above does not see, and four branch nets of the buffer
-clock reach 1.43 to 1.51 ns of slew at the slow corner. The tree does not
-balance the port registers either, so the port skew of ``clk`` rose to
-0.721 ns against 0.5 ns. The design review (CR-1 to CR-6) lists what the
-derivation still lacks.
+Next clock tree
+~~~~~~~~~~~~~~~
+
+This section is the target for the next version of the tree. It has not been
+built or measured. The tree keeps the six levels and the clkbuf_16 buffers,
+and changes the estimate, the limits, the placement of the upper buffers and
+the balancing. Figures come from run r15 and from OpenSTA chains, as stated.
+
+Every tree net must stay at or below 0.60 ns of slew at its farthest load, at
+the slow corner on the routed net. The antenna rounds' growth of 2 to 3%
+(runs r14 and r15) takes that to at most 0.62 ns, below the 0.675 ns (90%)
+at which the post-route stage sizes a driver and the 0.7275 ns (97%) at which
+it adds a buffer.
+
+The limits are checked on an estimate that follows the route round the
+macros. It is the present bounding-box estimate plus, for the load whose
+connection from the driver detours most, the length of the shortest path
+round the macro outlines less the Manhattan distance, at 0.215 fF/um. On run
+r15's nets this estimate gives the following routed/estimated ratios (leaves
+keep the bounding box, whose ratio exceeds 1.13 only on a 6 fF net):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Median
+     - Max
+     - Max on the bounding box
+   * - Trunk
+     - 0.93
+     - 1.06
+     - 1.94
+   * - Branch
+     - 0.85
+     - 1.01
+     - 1.42
+   * - Tap
+     - 0.88
+     - 1.09
+     - 1.41
+
+The limits below allow a ratio of 1.10. Long nets were measured in OpenSTA on
+chains of equal stages (ss_100C_1v60, no derate), each stage driving a
+distributed wire of 0.196 fF/um and 0.28 ohm/um with the next stage's input
+at its end (delay / slew at the far end in ns, load given for clkbuf_16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - Load
+     - clkbuf_16
+     - clkbuf_8
+   * - 500 um
+     - 106 fF
+     - 0.380 / 0.186
+     - 0.493 / 0.283
+   * - 1,000 um
+     - 204 fF
+     - 0.557 / 0.326
+     - 0.787 / 0.531
+   * - 1,250 um
+     - 253 fF
+     - 0.647 / 0.404
+     - 0.933 / 0.658
+   * - 1,500 um
+     - 302 fF
+     - 0.739 / 0.482
+     - 1.066 / 0.787
+   * - 1,750 um
+     - 351 fF
+     - 0.833 / 0.564
+     - 1.201 / 0.916
+   * - 2,000 um
+     - 400 fF
+     - 0.926 / 0.646
+     - 1.337 / 1.048
+
+A clkbuf_16 reaches the slew target at 1,863 um (373 fF, 0.875 ns), and a
+clkbuf_8 at about 1,140 um (230 fF). Against the lumped rows above, the wire
+adds about 0.05 ns of delay and 0.025 ns of slew at 2,000 um. With the same
+chains, a sdlclkp_4 after the root takes 0.406, 0.455, 0.488 and 0.521 ns at
+25, 40, 50 and 60 fF. A leaf after a tap at 0.55 ns of slew takes 0.530 ns at
+100 fF and 0.552 ns at 120 fF, and gives 0.128 and 0.147 ns of slew at the
+typical corner.
+
+The slew target alone would allow 340 fF (estimated) on every clkbuf_16 net,
+and a path with every net there would take about 4.1 ns. The limits are
+therefore set by the delay budget of the farthest sink, which lies 3,395 um of
+wire from the gates. With 10% more wire than its route, trunk and branch each
+carry about 1,350 um (273 fF) on that path, with 800 um of tap net and 250 um
+of leaf net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Limit (estimate)
+     - Routed at 1.10
+     - Slew at that load
+   * - Gate
+     - sdlclkp_4
+     - 50 fF (about five trunk buffers)
+     - 55 fF
+     - 0.32 ns
+   * - Trunk
+     - clkbuf_16
+     - 300 fF
+     - 330 fF
+     - 0.53 ns
+   * - Branch
+     - clkbuf_16
+     - 300 fF
+     - 330 fF
+     - 0.53 ns
+   * - Tap
+     - clkbuf_16
+     - 250 fF
+     - 275 fF
+     - 0.44 ns
+   * - Leaf
+     - clkbuf_16
+     - 100 fF and 24 sinks
+     - 110 fF
+     - 0.138 ns at the typical corner
+
+A clock with more branches than its gate can drive gets trunks that drive two
+branches each. Every trunk, branch and tap buffer must stand on the route from
+its driver towards its loads, so that the wire along a path from the gates
+stays within 10% of the route distance of its sinks. The branch point is
+snapped out of the macros and the write S channel before its nets are
+estimated (CR-4).
+
+The budget at these limits is given below, with the SDC's late derate of
+1.05, as ``make clock-tree`` measures it. The first two columns put every net
+of the path at its limit, at run r15's median and worst routed/estimated
+ratio. The third is the farthest sink's path with 10% more wire than its route
+distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - At the limits, median ratio
+     - At the limits, worst ratio
+     - Farthest sink, route + 10%
+   * - Port and root (run r15)
+     - 0.288 ns
+     - 0.288 ns
+     - 0.288 ns
+   * - Gate
+     - 0.493 ns (44 fF)
+     - 0.511 ns (50 fF)
+     - 0.512 ns (50 fF)
+   * - Trunk
+     - 0.730 ns (279 fF)
+     - 0.808 ns (318 fF)
+     - 0.717 ns (273 fF)
+   * - Branch
+     - 0.683 ns (255 fF)
+     - 0.778 ns (303 fF)
+     - 0.717 ns (273 fF)
+   * - Tap
+     - 0.610 ns (220 fF)
+     - 0.700 ns (272 fF)
+     - 0.638 ns (237 fF)
+   * - Leaf
+     - 0.541 ns (87 fF)
+     - 0.571 ns (113 fF)
+     - 0.557 ns (100 fF)
+   * - Total
+     - 3.345 ns
+     - 3.655 ns
+     - 3.429 ns
+
+At the median ratio the path fits 3.5 ns with 0.155 ns to spare, and the
+farthest sink fits with 0.07 ns. A path with every net at its level's worst
+ratio would miss by 0.155 ns, so the limits must be checked again after global
+routing (good to about 12%, as measured above), and a net over its limit there
+must be split or its subtree rebuilt before detailed routing. All slews stay at or below 0.53 ns,
+so no post-route buffer should be needed.
+
+Skew
+^^^^
+
+The 0.7 ns of skew is shared among the levels. The budget of a level is the
+spread that it may add between two sinks after the level above has been
+balanced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Run r15, latest against earliest sink
+     - Held by
+   * - Gate and match buffer
+     - 0.05 ns
+     - +0.170 ns
+     - equal gate loads, and the match cell and gate sizes chosen on them
+   * - Trunk and branch
+     - 0.15 ns
+     - -0.113 ns
+     - wire or a cell added ahead of early subtrees
+   * - Post-route buffers
+     - 0
+     - +0.689 ns
+     - the slew limits above
+   * - Tap
+     - 0.15 ns
+     - +0.319 ns
+     - wire or a cell added ahead of early taps
+   * - Leaf
+     - 0.10 ns
+     - +0.164 ns
+     - leaf loads between 60 and 100 fF (0.044 ns apart at the slow corner)
+   * - Routing and derate
+     - 0.25 ns
+     -
+     - ratio spread (0.85 to 1.09) and the post-route stage's repairs
+   * - Total
+     - 0.70 ns
+     - 1.226 ns
+     -
+
+An early subtree is slowed ahead of its buffer rather than by a weaker
+buffer, because a weaker buffer also raises the subtree's slew. The steps
+were measured in OpenSTA at ss_100C_1v60 without derate, after a clkbuf_16
+net of 1,500 um (0.48 ns of slew). A cell ahead of a buffer drives only that
+buffer's input through 20 um of wire, so its step does not depend on the load
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Means
+     - Extra delay
+     - Slew below
+   * - 100 um more wire on a clkbuf_16 net
+     - 0.032 ns
+     - +0.02 ns
+   * - clkbuf_16 replaced by clkbuf_8
+     - 0.067, 0.126, 0.244 ns at 50, 100, 200 fF
+     - 0.18, 0.30, 0.55 ns
+   * - clkbuf_16 replaced by clkbuf_4
+     - 0.211, 0.376 ns at 50, 100 fF
+     - 0.29, 0.51 ns
+   * - clkbuf_2 ahead of the buffer
+     - 0.233 ns
+     - unchanged
+   * - clkbuf_4 ahead of the buffer
+     - 0.260 ns
+     - unchanged
+   * - clkdlybuf4s18_2 ahead of the buffer
+     - 0.361 ns
+     - unchanged
+   * - clkdlybuf4s15_2 ahead of the buffer
+     - 0.394 ns
+     - unchanged
+   * - clkdlybuf4s15_1 ahead of the buffer
+     - 0.452 ns
+     - unchanged
+   * - clkdlybuf4s25_2 ahead of the buffer
+     - 0.523 ns
+     - unchanged
+   * - clkdlybuf4s25_1 ahead of the buffer
+     - 0.608 ns
+     - unchanged
+   * - clkdlybuf4s50_1 or _2 ahead of the buffer
+     - 0.933 or 0.939 ns
+     - unchanged
+   * - sdlclkp_4 replaced by sdlclkp_2
+     - 0.090, 0.135 ns at 40, 60 fF
+     - 0.40, 0.55 ns
+   * - sdlclkp_4 replaced by sdlclkp_1
+     - 0.269, 0.414 ns at 40, 60 fF
+     - 0.74, 1.03 ns
+
+Wire gives steps of 0.03 ns at any level, and a cell ahead of the buffer gives
+0.23 to 0.94 ns, so together they cover every lead that the budgets leave.
+To compare a step with the figures of ``make clock-tree``, you multiply it by
+the derate of 1.05.
+
+Lower bound of insertion
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+No clock wire can cross a macro, so the distance from the root to a sink is
+the shortest path round the macro outlines. From the gates beside the clk pin
+(x = 1,508 um, y = 30 um) the farthest sink is a register of ``u_regs`` at
+x = 2,913 um, y = 2,020 um, 3,395 um of wire away (half of the sinks lie
+within 2,425 um). The centroid of the 9,026 sinks of run r15 is at
+x = 1,422 um, y = 1,479 um, inside macro 7, and the nearest free point below
+it (x = 1,420 um, y = 1,305 um) lies 2,375 um from the farthest sink.
+
+The bounds are taken with the SDC's derate and the root as in run r15
+(0.288 ns to the gates). The distance-only bound takes a gate with one
+clkbuf_16 load (0.406 ns), a 60 fF leaf (0.486 ns) and the fewest clkbuf_16
+stages that carry the remaining wire at the slew target (two). The six-level
+figure shares the wire between trunk and branch and gives the tap 800 um and
+ten leaves, with the same gate and leaf. The last column is the farthest sink
+at the limits above, with 10% more wire than its route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root
+     - Farthest sink
+     - Distance-only bound
+     - Six levels, light loads
+     - At the limits, route + 10%
+   * - clk pin at the south edge's centre (today)
+     - 3,395 um
+     - 2.81 ns
+     - 3.17 ns
+     - 3.43 ns
+   * - Sink centroid
+     - 2,375 um
+     - 2.42 ns
+     - 2.79 ns
+     - 3.01 ns
+
+The 3.5 ns target can be reached with this floorplan and clock pin, but the
+farthest sinks keep only about 0.07 ns at the limits. A root at the sink
+centroid would gain about 0.4 ns, but only if the clock arrived there without
+another stage. From the nearest edge point (north edge at x = 1,400 um,
+1,280 um of wire away) that stage costs about 0.69 ns, more than it gains. A
+root at that point of the north edge itself (3,160 um to the farthest sink)
+would gain about 0.1 ns over today's (3.33 ns at the limits, route + 10%).
+
+A trial of the tree with another root position needs no new stage. The clk
+pin is placed by ``flow/pins.tcl`` (south edge's centre). The gates, their
+first buffers and the root buffer are placed beside the pin by
+``flow/scan_stitch.tcl`` (from ``flow/pre_cts.tcl``) at ``RSD_GATE_OFFSET``
+(20 um) into the core, which assumes the south edge. ``flow/clock_trunk.tcl``
+places the match buffer and the trunk buffers in rows above the gates and the
+branches at ``branch_reach`` (0.6) of the way out. A trial would move the pin,
+make both scripts place the cells inward from the pin's edge, and run the flow
+from placement to the clock tree stage (``4_1_cts.odb``), measured with
+``make clock-tree`` on placement parasitics. A trial at the clock tree stage
+alone, with the pin kept, can start from the placed database (``3_place.odb``).
 
 Post-route clock repair
 ~~~~~~~~~~~~~~~~~~~~~~~
