@@ -7,9 +7,10 @@ the buffer manager, which takes the output stream on the east. APB and the
 reread handshake come from the north, and the clock, resets and test ports
 from the south.
 
-The figures in these notes come from run r15 (release 1.2, its sign-off runs
+The figures in these notes come from run r16 (release 1.3, its sign-off runs
 ``rsd-base`` and ``rsd-eco`` and the views that ``make handoff`` wrote from
-its databases) unless another run is named.
+its databases) unless another run is named. Run r16's base is run r15's
+routed database, rebuilt bit for bit.
 
 Clocks and resets
 -----------------
@@ -52,7 +53,7 @@ balance to.
      - 0.944 to 1.368 ns
      - 0.223 ns
 
-The figures are those of the base in run r15. Every figure is a rising edge
+The figures are those of the base in run r16. Every figure is a rising edge
 from the clock pin, with the SDC's 5% derate. The mean arrivals are printed
 by the sessions that write the timing models and listed in the hand-off's
 manifest. The ranges are the models' ``min_clock_tree_path`` and
@@ -200,8 +201,8 @@ Every one of the 9,069 flops is a scan flop and in a chain, and no chain
 inverts. The SRAMs are in no chain. The figures come from ``make scan-flush``
 on r11's 6_final.odb, which also shifted a pattern through every chain. The
 chains were stitched by placement, so their order and lengths differ from
-run to run (r15: 1,126 or 1,127 flops a core chain), and the ECO revision
-adds flops to them (r14's ECO: up to 1,140).
+run to run (r16: 1,126 or 1,127 flops a core chain), and the ECO revision
+adds flops to them (r16's ECO: up to 1,140).
 
 Timing views and corners
 ------------------------
@@ -330,23 +331,17 @@ beside the base's.
 Open items
 ----------
 
-The base is signed off: its sign-off run of r15 gave SIGNOFF PASS. The ECO
-revision's gave SIGNOFF OPEN with electrical open on one pin. These items stand on the pending list:
+Both revisions are signed off: their sign-off runs of r16 gave SIGNOFF
+PASS. These items stand on the pending list as the project's own figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Revision
-     - r15 figure
+     - r16 figure
      - Limit
      - What it means at the chip
-   * - slew, ss_100C_1v60
-     - ECO
-     - 1 pin, ``u_input/place40109/A``, 0.772 ns
-     - 0.75 ns
-     - internal: a data net of the input stage, loaded by the ECO's repair
-       and antenna diodes
    * - clock insertion and skew of ``clk``
      - both
      - 3.992 and 1.226 ns (base), 3.997 and 1.231 ns (ECO)
@@ -384,7 +379,7 @@ the project's root, which starts ``openroad -python`` for you.
    * - ``scripts/cell_count.py``
      - 3_place.odb or later, every cell placed
      - standard cells without taps, fill and decap
-     - 72,000, the specification's ceiling (twice the planned 36,000)
+     - 72,000, the specification's ceiling (planned about 57,500)
    * - ``scripts/clock_tree.py``
      - 4_1_cts.odb or later
      - latest arrival (insertion) and latest minus earliest arrival (skew) of

@@ -1,16 +1,15 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 of ``rsd`` is the commit that carries this file, tagged
-``v1.2``. It holds both revisions of the block: the base, for current
+Release 1.3 of ``rsd`` is the commit that carries this file, tagged
+``v1.3``. It holds both revisions of the block: the base, for current
 customers, and the ECO revision for the drive customer (interface
-specification, ECO revision). The base is signed off: ``signoff run`` and
-``signoff run --release`` give SIGNOFF PASS on it. The ECO revision is not:
-one pin of a base net is over the slew limit at the slow corner. This file
-gives what the release contains, how it was built and judged, and every
-item still open with its best figure. Releases 1.0 (tag ``v1.0``, run r13)
-and 1.1 (tag ``v1.1``, run r14) are described in the same file at their
-tags.
+specification, ECO revision). Both revisions are signed off: ``signoff run``
+gives SIGNOFF PASS on each, and so does ``signoff run --release``. This file
+gives what the release contains, how it was built and judged, and every item
+still open with its best figure. Releases 1.0 (tag ``v1.0``, run r13), 1.1
+(tag ``v1.1``, run r14) and 1.2 (tag ``v1.2``, run r15) are described in the
+same file at their tags.
 
 Contents
 --------
@@ -30,15 +29,16 @@ Contents
      - ``tb/``, ``tests/cases/``
    * - Constraints of the functional and scan shift modes
      - ``flow/rsd_func.sdc``, ``flow/rsd_shift.sdc``
-   * - Base flow from RTL to GDS, with the designed clock tree and the
-       post-route repair
+   * - Base flow from RTL to GDS, with the designed clock tree, the
+       post-route repair and the touch-up
      - ``flow/``, ``make finish``
    * - ECO script on the base's routed database
      - ``eco/``, ``make eco-flow``
    * - Sign-off configurations and open items
-     - ``signoff/rsd.toml``, ``signoff/rsd_eco.toml``, ``signoff/pending``
+     - ``signoff/rsd.toml``, ``signoff/rsd_eco.toml`` with
+       ``signoff/rsd_eco_frozen.toml``, ``signoff/pending``
    * - Hand-off views of both revisions (written and checked from run
-       r15's databases: PASS for each)
+       r16's databases: PASS for each)
      - ``make handoff``, into ``build/handoff/base`` and ``build/handoff/eco``
    * - Documents
      - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``,
@@ -49,23 +49,22 @@ Layouts, netlists, SPEF, Liberty and GDS are built, never committed.
 How it was built and judged
 ---------------------------
 
-Run r15 (``runs/r15-touch-up.rst``) built both revisions in a clean clone
-with an empty build folder. ``make finish`` at commit bb7876d stopped in the
-post-route stage's judgement on a hold miss; the touch-up stage was added
-(commit 53e5108) and the flow restarted from the post-route stage in the
-same clone, the stages before it kept by their stamps. The ECO ran on that
-routed database, and its touch-up stage was added behind its repair
-(commits e884123 and 0198751), restarting the ECO from that stage. Later
-commits change documents, records and the sign-off's open items.
-``make signoff`` on the release commit rebuilds from the post-route stage
-on: the post-route stage's procedures moved to a file of their own and the
-touch-up's branches that the base does not take changed after r15's base
-was built.
+Run r16 (``runs/r16-eco-release.rst``) built both revisions from one clean
+clone of commit 9c6b89f, with an empty build folder and no stamps recorded
+by hand: ``make signoff SIGNOFF_ARGS=--record`` (the base's flow to GDS,
+the ECO on its routed database, ``signoff run`` and the figure scripts on
+each), then ``signoff run --release`` on each revision and ``make
+handoff``. The commits after 9c6b89f up to this file's change documents and
+records only. The base repeated run r15 exactly: its final database has
+r15's sha1 (only the GDS differs, by its time stamps), and the figures that
+sign-off records are r15's.
 
-Against release 1.1, the post-route stage buffers clkbuf_16 clock nets from
-97% of the slew limit, a touch-up stage on the routed database's own
-extraction repairs the hold and slew that remain, and the ECO's repair is
-followed by the same touch-up.
+Against release 1.2, the touch-up buffers the data nets that its
+``repair_design`` leaves over a limit, with the post-route stage's
+procedure, and fails when one remains. ``[frozen]`` in the ECO's sign-off
+names exactly the 40 cells that the patch adds or sweeps, in a table that
+the patch script writes. The ECO's mixed-limit checks run inside the
+``limits`` run, which the bench check counts.
 
 .. list-table::
    :header-rows: 1
@@ -74,14 +73,11 @@ followed by the same touch-up.
      - ``signoff run`` (signoff 1.6d, ``--record``)
      - ``signoff run --release``
    * - base
-     - SIGNOFF PASS: 28 passed
      - SIGNOFF PASS: 29 passed
+     - SIGNOFF PASS: 30 passed
    * - ECO
-     - SIGNOFF OPEN: 28 passed; electrical open
-     - SIGNOFF FAIL: 29 passed; electrical failed
-
-The lock check was not applicable in the clone, which has no lock folder
-beside it; ``signoff run --only lock`` passes in the project's own checkout.
+     - SIGNOFF PASS: 30 passed
+     - SIGNOFF PASS: 31 passed
 
 Open items
 ----------
@@ -95,24 +91,13 @@ Each open item stands in ``signoff/pending`` with the attempts made on it.
      - Limit
      - Best figure
      - Where it stands
-   * - ECO: slew at the slow corner
-     - 0.75 ns
-     - 1 pin in r15 (0.772 ns); base and ECO 2 pins in r14, 20 in r13, 192
-       in r10
-     - ``u_input/place40109/A`` on the base net ``net9195``: the ECO's
-       repair holds base nets, its antenna rounds load them, and the
-       touch-up's ``repair_design`` left this net
    * - Base and ECO: ``clk`` insertion and skew (own script)
      - 3.5 ns, 0.7 ns
-     - 3.992 and 1.226 ns in r15 (base; 3.894 and 1.133 ns in r14, 4.178
-       and 1.402 ns in r13)
+     - 3.992 and 1.226 ns in r16 and r15 (base; 3.894 and 1.133 ns in
+       r14, 4.178 and 1.402 ns in r13)
      - the designed tree's load estimate does not see the macros (design
-       review CR-1 to CR-3)
-   * - ECO: bench run ``mixed_limit``
-     - in the bench check
-     - passes as an extra bench
-     - the sign-off command's bench check takes at most twelve runs, and a
-       release run does not count an extra bench
+       review CR-1 to CR-3); the plan (section Next clock tree) derives the
+       next tree, which is not yet built
    * - Both: dropped SDS's reread entry
      - interface specification
      - no failing test
@@ -129,8 +114,8 @@ start path. Its setup slack at the slow corner on sign-off's extraction, from
    :header-rows: 1
 
    * - Path
-     - Base, r15
-     - ECO, r15
+     - Base, r16
+     - ECO, r16
    * - From the bank mode flops
      - 2.555 ns
      - 2.545 ns

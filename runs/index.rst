@@ -217,9 +217,23 @@ are estimates.
      - 46,879 synthesized, 64,569 final
      - 813,648 um2 routed
      - r15-touch-up.rst
+   * - r16
+     - 9c6b89f, one clean run (release 1.3: touch-up buffers the nets that
+       repair leaves, strict ECO checks)
+     - GDS of both revisions, full sign-off and release runs; base and ECO
+       SIGNOFF PASS
+     - +0.415 ns after global routing, +0.109 ns at sign-off (ECO
+       +0.152 ns)
+     - 0
+     - +0.055 ns at the fast corner (ECO +0.054 ns)
+     - 0
+     - 0 (detailed route), 0 antenna nets (ECO 0)
+     - 46,879 synthesized, 64,569 final
+     - 813,648 um2 routed
+     - r16-eco-release.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in
 r10-repair-at-global-route.rst, r11-designed-clock-tree.rst,
-r12-post-route-repair.rst, r13-release.rst, r14-clock-repair.rst and
-r15-touch-up.rst.
+r12-post-route-repair.rst, r13-release.rst, r14-clock-repair.rst,
+r15-touch-up.rst and r16-eco-release.rst.

@@ -22,17 +22,17 @@ rsd-eco,bench_first_byte_latency_cycles,373
 rsd-eco,bench_idle_begin_ns,86344.3
 rsd-eco,bench_idle_end_ns,129013
 rsd-eco,bench_input_bytes_per_cycle,4
-rsd-eco,cell_area_um2,816320
+rsd-eco,cell_area_um2,816348
 rsd-eco,core_area_um2,6.20085e+06
 rsd-eco,die_area_um2,6.30799e+06
-rsd-eco,eco_cells_changed,183
+rsd-eco,eco_cells_changed,184
 rsd-eco,excepted_endpoints,1310
 rsd-eco,exceptions,14
-rsd-eco,hold_slack_ns,0.053613
+rsd-eco,hold_slack_ns,0.053624
 rsd-eco,max_delays_ns,13.333
 rsd-eco,period_ns,13.333
 rsd-eco,power_mw,137.84
-rsd-eco,setup_slack_ns,0.151974
+rsd-eco,setup_slack_ns,0.151969
 rsd-eco,synth_cells,47001
 rsd-eco,timed_endpoints,51691
 rsd-eco,wire_length_um,5.32409e+06

@@ -12,39 +12,40 @@ and counts them on APB.
 
 ![Units of the routed block](doc/images/units.png)
 
-The picture shows the base's routed database of run r15 (commit 53e5108)
-with its units by colour: the three macro rows, the row path in the north,
-the column solver and register file in the north-east, most of the column
-lanes' cells in the west zone (the plan gives them the east zone, and no
-placement region holds them there), the buffer's logic in the channels, and
-the clock tree's root, trunk and branch nets fanning out from the clock pin
-at the centre of the south edge (`make unit-image`).
+The picture shows the base's routed database of run r15 (commit 53e5108),
+which run r16 rebuilt bit for bit, with its units by colour: the three
+macro rows, the row path in the north, the column solver and register file
+in the north-east, most of the column lanes' cells in the west zone (the
+plan gives them the east zone, and no placement region holds them there),
+the buffer's logic in the channels, and the clock tree's root, trunk and
+branch nets fanning out from the clock pin at the centre of the south edge
+(`make unit-image`).
 
 ## Status
 
-Release 1.2 is described in `doc/release.rst`. The base is signed off:
-`signoff run` gives SIGNOFF PASS on it, and so does `signoff run
---release`. The ECO revision is not: one pin of a base net that the ECO's
-repair held is over the slew limit at the slow corner. Both were built by
-run r15 (`runs/r15-touch-up.rst`) in a clean clone: the base's flow to GDS
-(commit bb7876d, restarted at 53e5108 from the post-route stage), then the
-ECO on that routed database (commit 0198751 for its touch-up stage).
+Release 1.3 is described in `doc/release.rst`. Both revisions are signed
+off: `signoff run` gives SIGNOFF PASS on the base and on the ECO revision,
+and so does `signoff run --release` on each. Both were built by run r16
+(`runs/r16-eco-release.rst`) from one clean clone of commit 9c6b89f, with an
+empty build folder: `make signoff SIGNOFF_ARGS=--record`, then `signoff run
+--release` on each revision and `make handoff`.
 
 | Revision | `signoff run` | `signoff run --release` | Open |
 |---|---|---|---|
-| base | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | own script: clock insertion and skew |
-| ECO | SIGNOFF OPEN, 28 passed | SIGNOFF FAIL (electrical), 29 passed | slew at the slow corner on 1 pin, `u_input/place40109/A` (0.772 ns against 0.75 ns); own script: clock insertion and skew |
+| base | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | own script: clock insertion and skew |
+| ECO | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | own script: clock insertion and skew |
 
-Closed since release 1.1 (run r14): on the base, the slew of the buffer
-clock's branch 4 (a clock buffer from 97% of the limit) and the hold that
-the new clock buffers cost (a touch-up stage on the routed database's own
-extraction); on the ECO, the base's two clock pins and its own ECO net over
-the slew limit. DRC, LVS, routing, IR drop, equivalence, the RTL proof, the
-gate-level bench, coverage and the mutant bar pass on both revisions. Each
-open item stands in `signoff/pending` with its figure and the attempts made
-on it.
+Closed since release 1.2 (run r15): the ECO's last slew pin, on the base
+net `net9195`, which a neighbour rerouted by the ECO's detailed route had
+loaded with 68 fF of coupling (the touch-up now buffers such nets); the
+ECO's `[frozen]` exceptions, narrowed from four whole units to the 40 cells
+that the patch adds or sweeps; and the ECO's mixed-limit checks, now in a
+run that the bench check counts. DRC, LVS, routing, IR drop, equivalence,
+the RTL proof, the gate-level bench, coverage and the mutant bar pass on
+both revisions. Each open item stands in `signoff/pending` with its figure
+and the attempts made on it.
 
-| Target | Limit | Base, r15 | ECO, r15 |
+| Target | Limit | Base, r16 | ECO, r16 |
 |---|---|---|---|
 | Input throughput, bench `workload` | 4.0 bytes/cycle | 4.000 | 4.000 |
 | First byte after last input | 2,000 cycles | 373 | 373 |
@@ -52,15 +53,15 @@ on it.
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | Setup slack, slow corner, sign-off extraction | 0 | +0.109 ns | +0.152 ns |
 | Hold slack, fast corner | 0 | +0.055 ns | +0.054 ns |
-| Slew over 0.75 ns, slow / typical / fast | 0 pins | 0 / 0 / 0 | 1 / 0 / 0 (0.772 ns, miss) |
+| Slew over 0.75 ns, slow / typical / fast | 0 pins | 0 / 0 / 0 | 0 / 0 / 0 |
 | Capacitance over the limits | 0 pins | 0 | 0 |
 | Clock pin slew at typical | 150 ps | 126.16 ps | 126.16 ps |
 | Port skew of `clk`, slow corner | 0.5 ns | 0.314 ns | 0.315 ns |
 | Clock insertion and skew of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns, 0.7 ns | 3.992 and 1.226 ns (miss) | 3.997 and 1.231 ns (miss, the base's tree) |
 | Antenna nets | 0 | 0 | 0 |
 | Die area | 6.31 mm2 | 6.308 mm2 | 6.308 mm2 (outline frozen) |
-| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 placed at five lanes (plan, Units) | 64,569 | 64,785 |
-| ECO cells added plus moved | 300 | | 183 (sign-off's count; diodes not counted) |
+| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 placed at five lanes (plan, Units) | 64,569 | 64,786 |
+| ECO cells added plus moved | 300 | | 184 (sign-off's count; diodes not counted) |
 | Utilization after routing | 70% | 49.83% | 49.87% |
 | Idle standard-cell power against full load | 15% | 5.1% (estimate) | 5.2% (estimate) |
 | Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,126 to 1,127 flops a core chain) | pass (1,126 to 1,140 flops a core chain) |
@@ -68,11 +69,11 @@ on it.
 | DRC, LVS | none | 0 markers, clean | 0 markers, clean |
 | Static IR drop | 3% per rail | 0.039% (estimate: typical-only SRAM model) | 0.039% (estimate) |
 
-Every figure comes from run r15, whose recorded sign-off runs used signoff
-1.6d at 4 jobs (base) and 6 jobs (ECO). Power, IR drop and SRAM timing rest
-on the SRAM's typical-only model and are estimates. CI (`bash .ci/run`)
-passed on commit af2d3e7 (release 1.1) in 1,116 s on the CI service; it was
-not run by hand for release 1.2.
+Every figure comes from run r16, whose recorded sign-off runs used signoff
+1.6d at 4 jobs, the base's beside the ECO's flow. Power, IR drop and SRAM
+timing rest on the SRAM's typical-only model and are estimates. CI (`bash
+.ci/run`) passed on commit a77fe15 (release 1.2) in 1,086 s on the CI
+service; it was not run by hand for release 1.3.
 
 The RTL was frozen at commit b5267b0 and changed twice since, each time for a
 setup miss of a sign-off report: the buffer gate's enable and the fill's claim
@@ -83,11 +84,8 @@ Known weaknesses, found by probes and not yet covered by a failing test: the
 decoder frees a dropped SDS's reread entry in order from the head of its
 queue, not when the SDS is dropped as `doc/interface.rst` says, so a dropped
 SDS behind unacknowledged rereads holds its entry, and a full SDS after it
-waits at the input until those rereads are acknowledged. The bench check of
-the sign-off command runs at most twelve runs, so the ECO's own test
-(`+test=mixed_limit`) is an extra bench that only the coverage and mutant
-checks run, and that a release run does not count. Both revisions keep the
-ID register value 0x52534401. The flow's global-route repair compares port
+waits at the input until those rereads are acknowledged. Both revisions
+keep the ID register value 0x52534401. The flow's global-route repair compares port
 registers with the mean of the port registers alone, not of all registers
 as sign-off does; the post-route stage corrects the port skew on the
 extraction instead.
@@ -112,7 +110,7 @@ matches with it), KLayout, and the sky130A PDK with its SRAM macros in
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the base's flow stages, into `build/flow`, each restarted from the first stage whose committed inputs changed; `route` ends with the post-route repair and touch-up stages |
 | `make eco-rtl` | the ECO revision's RTL and bench, patched from `eco/` onto copies under `build/eco` |
 | `make eco-flow` | the ECO revision on the base's routed database: synthesis, patch, layout, repair, finish, then its own checks (every endpoint against the ECO synthesis, scan flush) |
-| `make signoff` | both revisions to GDS, `signoff run` on each, then the figure scripts on each (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | both revisions to GDS, `signoff run` and the figure scripts on each, the base's beside the ECO's flow (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_JOBS` sets the jobs of each run, 4 by default) |
 | `make figures` | the figure scripts alone (`VARIANT=eco` for the ECO revision): utilization, cells, clock insertion and skew, idle power, scan flush, four-state reset simulation |
 | `make figure-tests` | the bad inputs on which each figure script must fail |
 | `make handoff` | the hand-off views of both revisions into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC, pin order, manifest), from their final databases |
@@ -132,5 +130,5 @@ clean checkout at 8 threads.
 - `doc/design_review.rst`: faults found in the plan and the tests that cover
   them.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release.rst`: what release 1.1 contains and what is still open.
+- `doc/release.rst`: what release 1.3 contains and what is still open.
 - `runs/`: the table of runs and a record of each run that decided something.
