@@ -822,8 +822,11 @@ the sink still arrives 0.7 ns ahead of the mean of all sinks (3.473 ns).
 Next clock tree
 ~~~~~~~~~~~~~~~
 
-This section is the target for the next version of the tree. It has not been
-built or measured. The tree keeps the six levels and the clkbuf_16 buffers,
+This section is the target for the next version of the tree.
+``flow/clock_trunk.tcl`` builds it after release 1.3, and run r17 measured
+it at the clock tree stage and at global route on run r15's placement
+(3.415 ns of insertion and 0.394 ns of skew on global-route parasitics). It
+has not been routed in detail, and no release carries it yet. The tree keeps the six levels and the clkbuf_16 buffers,
 and changes the estimate, the limits, the placement of the upper buffers and
 the balancing. Figures come from run r15 and from OpenSTA chains, as stated.
 

@@ -231,6 +231,18 @@ are estimates.
      - 46,879 synthesized, 64,569 final
      - 813,648 um2 routed
      - r16-eco-release.rst
+   * - r17
+     - run r15's placement, the next clock tree
+     - clock tree stage and global route only
+     - +0.513 ns after the clock tree stage, -0.196 ns at global route
+       before repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - r17-clock-tree-trial.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in

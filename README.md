@@ -75,6 +75,12 @@ timing rest on the SRAM's typical-only model and are estimates. CI (`bash
 .ci/run`) passed on commit a77fe15 (release 1.2) in 1,086 s on the CI
 service; it was not run by hand for release 1.3.
 
+Commits after the release tag carry work on the next clock tree (plan,
+section Next clock tree): `flow/clock_trunk.tcl` builds it, and run r17
+measured it at the clock tree stage and at global route on run r15's
+placement only (`runs/r17-clock-tree-trial.rst`). The base at those
+commits is neither routed nor signed off.
+
 The RTL was frozen at commit b5267b0 and changed twice since, each time for a
 setup miss of a sign-off report: the buffer gate's enable and the fill's claim
 on port 0 (commit fe239de, r10's report) and the column gate's enable (commit
