@@ -919,7 +919,7 @@ def scan_positions(arguments, base, new, cells, created, places):
     scan_flops = {name: entry for name, entry in base.instances.items()
                   if entry["kind"] == "register" and "SCD" in entry["pins"] and "SCE" in entry["pins"]}
     taken = {}
-    sinks = {net: len(loads) for net, loads in leaves.items()}
+    sinks = {net: len(info["loads"]) for net, info in leaves.items()}
     for name, cell in created.items():
         if not cell.get("register"):
             continue
