@@ -34,16 +34,20 @@ proc figure_sink_arrivals {} {
     foreach pin $sinks {
         set vertex [lindex [$pin vertices] 0]
         set found {}
-        set paths [$vertex path_iterator rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark kind]} continue
-            set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-            set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
-            set key "$clock $kind $edge"
-            if {![dict exists $found $key] || $time > [dict get $found $key]} { dict set found $key $time }
+        foreach {corner_side keep} {max late min early} {
+            set paths [$vertex path_iterator rise $corner_side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark kind]} continue
+                set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
+                set key "$clock $kind $edge $keep"
+                if {![dict exists $found $key]
+                    || ($keep eq "late" && $time > [dict get $found $key])
+                    || ($keep eq "early" && $time < [dict get $found $key])} { dict set found $key $time }
+            }
+            $paths finish
         }
-        $paths finish
         set fields [list [get_full_name $pin] [[[$pin instance] cell] name]]
         dict for {key time} $found { lappend fields "$key [format %%.4f $time]" }
         lappend lines [join $fields "\t"]
@@ -128,6 +132,7 @@ def check(arguments):
 
     # Sort the sinks by clock
     arrivals = {clock: [] for clock in CLOCKS}
+    early = {clock: [] for clock in CLOCKS}
     unclocked, ideal, inverted, other = [], [], [], set()
     macro_pins = 0
     for line in table.splitlines():
@@ -137,7 +142,11 @@ def check(arguments):
         if not keys:
             unclocked.append(pin)
         for key in keys:
-            clock, kind, edge, time = key.split()
+            clock, kind, edge, side, time = key.split()
+            if side == "early":
+                if clock in early:
+                    early[clock].append(float(time))
+                continue
             if kind == "ideal":
                 ideal.append(pin)
             if edge == "fall":
@@ -171,6 +180,16 @@ def check(arguments):
         report.figure(f"{clock}_insertion_ns", f"{latest:.3f}", MAX_INSERTION_NS, latest <= MAX_INSERTION_NS)
         report.figure(f"{clock}_skew_ns", f"{latest - earliest:.3f}", MAX_SKEW_NS, latest - earliest <= MAX_SKEW_NS)
         report.figure(f"{clock}_earliest_ns", f"{earliest:.3f}")
+
+        # Report the spread under the SDC's early derate as well
+        # Skew is judged on the late arrivals alone. The latest late arrival
+        # against the earliest early one, without credit for the common path,
+        # bounds the spread that on-chip variation adds.
+        if early[clock]:
+            report.figure(f"{clock}_earliest_early_ns", f"{min(early[clock]):.3f}")
+            report.figure(f"{clock}_late_to_early_ns", f"{latest - min(early[clock]):.3f}")
+        else:
+            report.figure(f"{clock}_earliest_early_ns", "none", "one per sink", False)
         if macros:
             report.figure(f"{clock}_macro_pins_ns", f"{min(macros):.3f} to {max(macros):.3f}")
         for time, pin, cell in sinks[:WORST_SHOWN]:
