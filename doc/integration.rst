@@ -109,25 +109,25 @@ on met2.
      - Order along the edge (position of the first pin)
    * - West (x = 0)
      - 43
-     - in_sds[7:0] (y = 1,386.18 um), in_valid, in_ready, in_first,
-       in_data[31:0] (y = 1,723.46 um)
+     - in_sds[7:0] (y = 1,451.46 um), in_valid, in_ready, in_first,
+       in_data[31:0] (last at y = 1,809.14 um)
    * - North (y = 2,127.04)
      - 93
-     - rr_sds[7:0] (x = 2,538.51 um), rr_ack, rr_req, apb_pwdata[31:0],
-       apb_pwrite, apb_paddr[11:0], apb_penable, apb_psel, apb_pready,
-       apb_pslverr, presetn, apb_prdata[31:0], pclk (x = 2,887.19 um)
-   * - East (x = 2,966.54)
+     - rr_ack (x = 2,459.39 um), rr_req, rr_sds[7:0], apb_pwdata[31:0],
+       apb_pwrite, apb_paddr[11:0], apb_prdata[31:0], presetn, apb_penable,
+       apb_pready, apb_psel, pclk (x = 2,942.39 um), apb_pslverr
+   * - East (x = 2,965.62)
      - 74
-     - out_data[31:0] (y = 545.70 um), out_first, out_last, out_valid,
-       out_ready, sts_sds[7:0], sts_corrected_columns[7:0],
+     - out_data[31:0] (y = 676.26 um), out_valid, out_first, out_ready,
+       out_last, sts_corrected_columns[7:0], sts_sds[7:0],
        sts_failed_columns[7:0], sts_erasure_mode, sts_fail,
-       sts_failed_rows[5:0], sts_corrected_rows[5:0] (y = 1,564.34 um)
+       sts_failed_rows[5:0], sts_corrected_rows[5:0] (y = 1,553.46 um)
    * - South (y = 0)
      - 22
-     - scan_in[8:0] (x = 2.07 um), scan_en, scan_out[8:0], test_mode,
-       clk (x = 1,483.27 um), rst_n (x = 2,594.63 um)
+     - scan_in[8:0] (x = 2.07 um), scan_en, scan_out[8:0],
+       clk (x = 1,482.81 um), test_mode, rst_n (x = 2,537.59 um)
 
-The die is 2,966.54 x 2,127.04 um. The pins were placed from the floorplan
+The die is 2,965.62 x 2,127.04 um. The pins were placed from the floorplan
 (``flow/pins.tcl``), so they are the same in both revisions.
 
 Power and layers
