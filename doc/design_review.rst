@@ -7,8 +7,10 @@ budgets. Each pass traced concrete cases and kept only faults it could show.
 A second review of the plan added cases R2-1 to R2-4. Every fault up to R2-4
 was fixed in the plan, and the last column names the test or run of this
 project that covers it. A third review, of the designed clock tree, the ECO
-room and the planned size, added CR-1 to CR-8; the fix column says which of
-them are still open.
+room and the planned size, added CR-1 to CR-8. A fourth review, of the tree
+that release 1.4 builds and of the ECO patch's clock leaves, added CR-9 and
+CR-11 to CR-14, and run r18's global-route database gave CR-10. The fix
+column says which of them are still open.
 
 .. list-table::
    :header-rows: 1
@@ -140,40 +142,48 @@ them are still open.
        at the north-west of the row path, 3,053 um from the gates, the trunk
        carries about 400 fF and the path sums to 3.60 ns.
      - high
-     - Open. Every level needs a load limit and the budget recomputed at
-       those limits, with trunks split so that none runs past about
-       2,270 um.
-     - run r11's tree stage (3.912 ns) and routed database
+     - Built from release 1.4: limits of 50, 300, 300, 250 and 100 fF on
+       gate, trunk, branch, tap and leaf, and the budget recomputed at them
+       (plan, Derivation of the tree). Shared trunks escape the estimate
+       (CR-9).
+     - run r11's tree stage (3.912 ns) and routed database; run r18's tree
+       stage (worst estimates 48.8, 299.8, 333.2, 249.9 and 99.9 fF)
    * - CR-2
      - Loads are checked on a bounding-box estimate, but no clock net can
        cross a macro (met1 to met4 are blocked over it). A branch estimated at
        330 fF carried 449 fF.
      - high
-     - Open. Estimate on a route round the macro blockages, or check the
-       limits after global routing. An estimate with the detour round each
-       macro that a connection crosses was tried on two tree versions (run
-       r11 T): 4.214 and 3.847 ns insertion after global route, against
-       4.026 ns for the committed tree, so neither was kept.
-     - run r11's tree stage; the tree trials' global-route checks (run
-       r11 T record)
+     - Built from release 1.4 for one load: the estimate adds the largest
+       detour of a load round the macro outlines. An estimate with the
+       detour round each macro that a connection crosses had been tried on
+       two tree versions (run r11 T, 4.214 and 3.847 ns after global route
+       against 4.026 ns) and dropped. The check after global routing is not
+       built (CR-9).
+     - the tree trials' global-route checks (run r11 T record); run r18's
+       global route (3 tree nets over their limit by more than 10%)
    * - CR-3
      - The plan has no skew budget, and its only balancing step, a smaller
        buffer within a 0.6 ns slew bound, cannot slow the drain clock's early
        subtree, so skew stays above 0.7 ns.
      - high
-     - Open. A skew budget per level, with the gates (sdlclkp_4, _2, _1)
-       among the cells that the balancing may size.
-     - run r11's tree stage (0.767 ns)
+     - Built from release 1.4: a skew budget per level, and chains of
+       delay cells ahead of early buffers at four levels. The gates are not
+       sized, and the chains are timed on placement parasitics (CR-10).
+     - run r11's tree stage (0.767 ns); run r18 (0.367 ns at the tree
+       stage)
    * - CR-4
      - The gates, the root and the trunk buffers stand 20 um into the core at
        the south edge's centre, inside the write S channel, which is closed
        to other logic, and a branch point can fall on a macro (the column
        lanes' branch at 0.6 of the way lands inside macro 5).
      - medium
-     - Open. A clock-cell region in write S exempt from the channel
-       blockage, and branch points snapped to allowed sites before their
-       nets are estimated.
-     - run r11's legalization of the tree (``check_placement``)
+     - Partly built from release 1.4: branch, tap and leaf points are
+       snapped out of the macros with their halo and out of the write S
+       channel before their nets are estimated, but a cell can still lie
+       partly inside the channel (CR-13). The gates, the root and the
+       trunks stay in write S, where the flow places them by script.
+     - run r11's legalization of the tree (``check_placement``); run r17's
+       tree stage
    * - CR-5
      - The ECO adds flops to existing leaves of a frozen tree, but the tree
        fills leaves to 24 sinks and 100 fF, so a leaf that holds an anchor
@@ -212,3 +222,66 @@ them are still open.
      - No fault: the ceiling is the specification's limit for sign-off
        (the size check's cell limit), which the review was not given.
      - sign-off check ``size``
+   * - CR-9
+     - The tree's estimate takes the pins' bounding box plus the detour of
+       one load, so a trunk shared by branches on both sides of a macro is
+       taken as one wire. ``clknet_trunk_buffer_2`` drives branches at
+       x = 1,045 um and x = 1,917 um, west and east of macro 1, whose routes
+       share no wire: estimated within 300 fF, 440 fF on global route
+       (``clknet_trunk_column_4`` 347 fF, ``clknet_branch_row_5`` 347 fF).
+     - high
+     - Open. A spanning tree over the routes round the macros for nets with
+       few loads, so that no trunk is shared across a macro, and a check of
+       the limits after global route.
+     - run r18's global-route database (``clknet_trunk_buffer_2`` carries
+       its latest sink)
+   * - CR-10
+     - The early subtrees are slowed on placement parasitics, which know
+       no macro, so a subtree below an underestimated net is slowed as
+       well: on run r18's latest path (3.662 ns on global route) a
+       clkbuf_2 delay cell (0.353 ns) stands ahead of
+       ``clkbuf_tap_buffer_40_clk``, below ``clknet_trunk_buffer_2``.
+     - high
+     - Open. Balance on global-route parasitics after a global route of the
+       tree, or on the route-aware estimate.
+     - run r18's global-route database
+   * - CR-11
+     - The ECO patch's room test counts the keys of a leaf's record (four)
+       rather than its registers, so no leaf is ever full: run r16's patch
+       put 8 flops on ``clknet_leaf_ungated_41`` (22 to 30 sinks, 102.5 fF
+       routed).
+     - medium
+     - Fixed in commit 7cfb74c: the patch counts the leaf's registers and
+       stops when no leaf of the flop's clock has room.
+     - run r18's ECO patch; the patch stops with ``--leaf-sinks 1`` on run
+       r16's databases
+   * - CR-12
+     - The targets are given with on-chip variation, but the plan never
+       said which skew is judged. Late against early arrivals (0.95 derate)
+       spread further: 0.682 ns on run r17's global route, against 0.394 ns
+       late against late.
+     - medium
+     - The plan defines insertion and skew on the late arrivals, as judged,
+       and ``make clock-tree`` prints the latest late against the earliest
+       early arrival as well (commit dbe4a24).
+     - ``make clock-tree`` on run r18's databases
+   * - CR-13
+     - Buffer points are snapped to a keepout's edge as the cell's origin,
+       so a cell can lie inside the write S channel:
+       ``clkbuf_branch_column_0_clk`` to ``_2_clk`` stand 4.2 to 6.9 um
+       inside it, and five more cells 1.9 um.
+     - low
+     - Open. Snap the cell's outline, and check the tree cells against the
+       channel after legalization.
+     - run r17's tree stage
+   * - CR-14
+     - The derivation's figures do not match the tree as built. A gate
+       drives six trunks (55.1 and 55.4 fF routed on the row and column
+       gates, at the allowance), column trunks drive three branches, the
+       root stage takes 0.312 ns rather than 0.288 ns, 2,298 sinks pass
+       seven or eight cells, 422 of 737 leaves are under 60 fF, and the
+       gates spread by 0.172 ns against a budget of 0.05 ns.
+     - medium
+     - The plan now gives the tree as built and marks the skew rows that
+       nothing holds.
+     - plan, Clock tree and Derivation of the tree

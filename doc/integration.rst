@@ -7,10 +7,11 @@ the buffer manager, which takes the output stream on the east. APB and the
 reread handshake come from the north, and the clock, resets and test ports
 from the south.
 
-The figures in these notes come from run r16 (release 1.3, its sign-off runs
+The figures in these notes come from run r18 (release 1.4, its sign-off runs
 ``rsd-base`` and ``rsd-eco`` and the views that ``make handoff`` wrote from
-its databases) unless another run is named. Run r16's base is run r15's
-routed database, rebuilt bit for bit.
+its databases) unless another run is named. Release 1.4 changes the core
+clock's tree and so the clock arrivals. The pins, the outline and the port
+budgets are those of release 1.3.
 
 Clocks and resets
 -----------------
@@ -41,28 +42,29 @@ balance to.
      - ``clk`` earliest to latest in the timing model
      - ``pclk`` mean arrival at the registers
    * - ss_100C_1v60
-     - 3.238 ns
-     - 2.564 to 3.732 ns
-     - 0.561 ns
+     - 2.895 ns
+     - 2.512 to 3.239 ns
+     - 0.564 ns
    * - tt_025C_1v80
-     - 1.808 ns
-     - 1.442 to 2.105 ns
-     - 0.323 ns
+     - 1.620 ns
+     - 1.387 to 1.811 ns
+     - 0.325 ns
    * - ff_n40C_1v95
-     - 1.184 ns
-     - 0.944 to 1.368 ns
-     - 0.223 ns
+     - 1.070 ns
+     - 0.922 to 1.187 ns
+     - 0.224 ns
 
-The figures are those of the base in run r16. Every figure is a rising edge
+The figures are those of the base in run r18, and the ECO revision's mean
+arrivals are the same to the picosecond. Every figure is a rising edge
 from the clock pin, with the SDC's 5% derate. The mean arrivals are printed
 by the sessions that write the timing models and listed in the hand-off's
 manifest. The ranges are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which leave out the macros' clock pins. Sign-off
 reads its mean arrivals with a buf_4 driving each clock pin, as its SDC sets,
-and so gives 3.31 ns for ``clk`` at ss_100C_1v60. On sign-off's slow-corner
-extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 3.992 ns
-with the macros counted, and a skew of 1.226 ns. Both are over the
-specification's 3.5 ns and 0.7 ns (see Open items). The ECO revision keeps
+and so gives 2.965 ns for ``clk`` at ss_100C_1v60. On sign-off's slow-corner
+extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 3.474 ns
+with the macros counted, within the specification's 3.5 ns, and a skew of
+0.763 ns, over its 0.7 ns (see Open items). The ECO revision keeps
 the base's tree, and its new flops hang on existing leaves.
 
 Port timing
@@ -201,8 +203,8 @@ Every one of the 9,069 flops is a scan flop and in a chain, and no chain
 inverts. The SRAMs are in no chain. The figures come from ``make scan-flush``
 on r11's 6_final.odb, which also shifted a pattern through every chain. The
 chains were stitched by placement, so their order and lengths differ from
-run to run (r16: 1,126 or 1,127 flops a core chain), and the ECO revision
-adds flops to them (r16's ECO: up to 1,140).
+run to run (r18: 1,126 or 1,127 flops a core chain), and the ECO revision
+adds flops to them (r18's ECO: up to 1,140).
 
 Timing views and corners
 ------------------------
@@ -331,21 +333,21 @@ beside the base's.
 Open items
 ----------
 
-Both revisions are signed off: their sign-off runs of r16 gave SIGNOFF
-PASS. These items stand on the pending list as the project's own figures:
+Both revisions are signed off: their sign-off runs of r18 gave SIGNOFF
+PASS. This item stands on the pending list as the project's own figure:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Revision
-     - r16 figure
+     - r18 figure
      - Limit
      - What it means at the chip
-   * - clock insertion and skew of ``clk``
+   * - clock skew of ``clk``
      - both
-     - 3.992 and 1.226 ns (base), 3.997 and 1.231 ns (ECO)
-     - 3.5 and 0.7 ns
+     - 0.763 ns (insertion 3.474 ns, within its 3.5 ns)
+     - 0.7 ns
      - balance to the figures under Clock insertion delay
 
 The SRAM's timing at the slow and fast corners is an estimate in every view.

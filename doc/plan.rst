@@ -508,7 +508,10 @@ Clock tree
 The core clock has a tree of fixed depth that the flow builds just before its
 clock tree stage (``flow/clock_trunk.tcl``), and the stage's own tree builder
 is given pclk alone. Every sink of clk, register or macro clock pin, is
-reached through six cells:
+reached through six cells, and through one or two delay cells more where its
+subtree is slowed (see below). Each of the five clocks (ungated, row, column,
+buffer and drain) has a tree of its own, because each one spans most of the
+die. The column clock, for example, has sinks from x = 12 um to x = 2,950 um.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +519,7 @@ reached through six cells:
    * - Level
      - Cell
      - Placed
-     - Drives
+     - Drives, estimated load
    * - Root
      - clkbuf_16
      - at the clk pin
@@ -524,19 +527,20 @@ reached through six cells:
    * - Gate
      - sdlclkp_4 (clkbuf_2 match buffer on the ungated clock)
      - beside the root, 20 um into the core
-     - the trunk buffers of its clock
+     - up to six trunk buffers, at most 50 fF
    * - Trunk
      - clkbuf_16
-     - beside the gates
-     - one branch buffer
+     - in a stack above its gate
+     - one to three branch buffers, at most 300 fF
    * - Branch
      - clkbuf_16
-     - 0.6 of the way from the gates to the mean of its taps
-     - up to 10 taps, at most 330 fF between them
+     - where the route from the trunks enters its taps' bounding box
+     - taps, at most 300 fF
    * - Tap
      - clkbuf_16
-     - at the mean of its leaves
-     - leaf buffers, at most 280 fF
+     - on the same route, pulled back towards the trunks until its net
+       reaches its limit or a trunk net's reach (about 1,360 um) from them
+     - leaf buffers, at most 250 fF
    * - Leaf
      - clkbuf_16
      - at the mean of its sinks
@@ -544,16 +548,32 @@ reached through six cells:
 
 The match buffer stands in for a gate on the ungated clock: with 60 fF at the
 slow corner a sdlclkp_4 takes 0.50 ns from CLK to GCLK and a clkbuf_2 takes
-0.51 ns. Each of the five clocks (ungated, row, column, buffer and drain) has
-a tree of its own, because each one spans most of the die. The column clock,
-for example, has sinks from x = 12 um to x = 2,950 um. A clock's sinks are
-split at the median of the longer side of their bounding box until each group
-fits the leaf's limits, so that each sink hangs on a leaf among its
-neighbours. Leaves are grouped under taps, and taps under branches, in the
-same way. The limits are checked on an estimate of the net's capacitance from
-its pins' bounding box at 0.215 fF/um, the platform's clock wire, plus the pin
-loads. No wider non-default rule is used, and the router takes the tree on
-met3 and met4 like any other clock net.
+0.51 ns. A clock's sinks are split at the median of the longer side of their
+bounding box until each group fits the leaf's limits, so that each sink hangs
+on a leaf among its neighbours. Leaves are grouped under taps, and taps under
+branches, in the same way, and a tap stays within 2,500 um of route from the
+trunks. A gate drives at most six trunks, so a clock with
+more branches shares trunks: the buffer clock has 11 branches on 6 trunks and
+the column clock 16 on 6, four of its trunks with three branches each.
+
+Each limit is checked on an estimate of the net's capacitance: the pins'
+bounding box plus, for the load whose route from the driver detours most,
+the length of the shortest path round the macro outlines less the Manhattan
+distance, at 0.215 fF/um (the platform's clock wire), plus 7.45 fF for each
+clkbuf_16 input and 1.7 fF for each sink. Leaves keep the bounding box. Every
+buffer point is moved out of the macros with a 22 um keepout and out of the
+write S channel before its net is estimated. No wider non-default rule is
+used, and the router takes the tree on met3 and met4 like any other clock
+net.
+
+After legalization the flow slows the early subtrees. With one timing update
+on placement parasitics per level (trunks, branches and taps twice over, then
+the leaves twice), each buffer gets the longest chain of cells ahead of its
+input that keeps its latest leaf 0.06 ns ahead of the tree's latest. The cells
+are clkdlybuf4s50_1, s25_1, s25_2, s15_1, s15_2, s18_2, clkbuf_4 and clkbuf_2,
+at their delays after a 0.48 ns edge (section Skew) times the SDC's late
+derate. A cell ahead of the buffer slows the subtree without raising its slew,
+as a weaker buffer would.
 
 The tree was derived from stage delays measured in OpenSTA on a chain of equal
 stages, each output carrying a lumped load, with the ss_100C_1v60 Liberty
@@ -594,53 +614,31 @@ stages, each output carrying a lumped load, with the ss_100C_1v60 Liberty
      -
 
 At the typical corner a clkbuf_16 with 100 fF gives a 0.126 ns slew, which
-sets the leaf's 100 fF against the 150 ps limit on clock pins. The budget of
-the longest path at the slow corner, without the SDC's derate, is then:
+sets the leaf's 100 fF against the 150 ps limit on clock pins. The limits and
+budgets are derived in section Derivation of the tree.
 
-.. list-table::
-   :header-rows: 1
+Insertion is the latest arrival of a sink at the slow corner, and skew the
+latest less the earliest, both on the late arrivals with the SDC's derate of
+1.05, as ``make clock-tree`` measures them. The script also prints the
+latest late arrival against the earliest early one (derate 0.95), without
+credit for the common path, which bounds the spread that on-chip variation
+adds (``clk_late_to_early_ns``). It is not judged against the 0.7 ns.
 
-   * - Stage
-     - Load
-     - Delay
-   * - Port and root buffer
-     - 35 fF
-     - 0.30 ns
-   * - Gate
-     - 90 fF (8 to 10 trunk buffers)
-     - 0.60 ns
-   * - Trunk
-     - 300 fF
-     - 0.71 ns
-   * - Branch
-     - 300 fF
-     - 0.71 ns
-   * - Tap
-     - 250 fF
-     - 0.63 ns
-   * - Leaf
-     - 100 fF
-     - 0.38 ns
-   * - Total
-     -
-     - 3.33 ns
+The tree up to release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-After legalization the flow slows the early subtrees. With one timing update
-per level (trunks, branches and taps, twice over), each buffer takes the
-smallest clock buffer whose extra delay keeps its latest leaf 0.15 ns ahead of
-the tree's latest, as long as its output slew stays under 0.6 ns at the slow
-corner. The extra delay is the table's slope between 100 and 200 fF (50 and
-100 fF for clkbuf_2) times the net's estimated load.
-
-On run r10's placement (flow commit e01d893) this tree measured 3.778 ns of
-insertion and 0.867 ns of skew at the clock tree stage, against 5.264 and
-1.356 ns for the tree builder's own tree, and took the worst clock pin slew at
-the typical corner from 0.484 to 0.139 ns. In run r11 it measured 3.912 and
-0.767 ns at the stage, and 4.138 and 1.391 ns after routing on sign-off's
-extraction, because the router takes the upper nets round the macros. It did
-not balance the port registers either, and the port skew of ``clk`` rose to
-0.721 ns against 0.5 ns. The design review (CR-1 to CR-6) lists what the
-derivation lacks.
+Up to release 1.3 the tree had the same six levels with limits of 330 fF on a
+branch (up to 10 taps) and 280 fF on a tap, no limit on the trunk and no
+share of trunks, estimated on the pins' bounding box alone. Branches stood
+0.6 of the way from the gates to the mean of their taps, and early subtrees
+were slowed by a smaller buffer within a 0.6 ns slew bound. On run r10's
+placement (flow commit e01d893) it measured 3.778 ns of insertion and
+0.867 ns of skew at the clock tree stage, against 5.264 and 1.356 ns for the
+tree builder's own tree, and took the worst clock pin slew at the typical
+corner from 0.484 to 0.139 ns. In run r11 it measured 3.912 and 0.767 ns at
+the stage, and 4.138 and 1.391 ns after routing on sign-off's extraction,
+because the router takes the upper nets round the macros. The design review
+(CR-1 to CR-6) lists what that derivation lacked.
 
 The tree in run r15
 ^^^^^^^^^^^^^^^^^^^
@@ -819,14 +817,13 @@ its gate carries 89 fF and because the post-route stage added a seventh
 stage on its branch. The earliest sink's tap was already reduced to a clkbuf_2, and
 the sink still arrives 0.7 ns ahead of the mean of all sinks (3.473 ns).
 
-Next clock tree
-~~~~~~~~~~~~~~~
+Derivation of the tree
+~~~~~~~~~~~~~~~~~~~~~~
 
-This section is the target for the next version of the tree.
-``flow/clock_trunk.tcl`` builds it after release 1.3, and run r17 measured
-it at the clock tree stage and at global route on run r15's placement
-(3.415 ns of insertion and 0.394 ns of skew on global-route parasitics). It
-has not been routed in detail, and no release carries it yet. The tree keeps the six levels and the clkbuf_16 buffers,
+This section derives the tree that ``flow/clock_trunk.tcl`` builds from
+release 1.4. Run r18 routed it and measured 3.474 ns of insertion and
+0.763 ns of skew on sign-off's slow-corner extraction (runs r17 and r18).
+The tree keeps the six levels and the clkbuf_16 buffers,
 and changes the estimate, the limits, the placement of the upper buffers and
 the balancing. Figures come from run r15 and from OpenSTA chains, as stated.
 
@@ -925,7 +922,7 @@ of leaf net.
      - Slew at that load
    * - Gate
      - sdlclkp_4
-     - 50 fF (about five trunk buffers)
+     - 50 fF (six trunk buffers)
      - 55 fF
      - 0.32 ns
    * - Trunk
@@ -949,8 +946,9 @@ of leaf net.
      - 110 fF
      - 0.138 ns at the typical corner
 
-A clock with more branches than its gate can drive gets trunks that drive two
-branches each. Every trunk, branch and tap buffer must stand on the route from
+A clock with more branches than its gate can drive shares trunks between
+them, up to three branches on a trunk. The budget's trunk row assumes one
+branch, so a shared trunk on a long path has less reach. Every trunk, branch and tap buffer must stand on the route from
 its driver towards its loads, so that the wire along a path from the gates
 stays within 10% of the route distance of its sinks. The branch point is
 snapped out of the macros and the write S channel before its nets are
@@ -1023,6 +1021,7 @@ balanced.
      - 0.05 ns
      - +0.170 ns
      - equal gate loads, and the match cell and gate sizes chosen on them
+       (not built: the delay cells below take up the gates' spread)
    * - Trunk and branch
      - 0.15 ns
      - -0.113 ns
@@ -1038,7 +1037,8 @@ balanced.
    * - Leaf
      - 0.10 ns
      - +0.164 ns
-     - leaf loads between 60 and 100 fF (0.044 ns apart at the slow corner)
+     - leaf loads between 60 and 100 fF (0.044 ns apart at the slow corner),
+       which the leaf split does not hold (see below)
    * - Routing and derate
      - 0.25 ns
      -
@@ -1047,6 +1047,15 @@ balanced.
      - 0.70 ns
      - 1.226 ns
      -
+
+Two rows are not held as built. The leaf split stops at 24 sinks or 100 fF,
+so that 422 of the 737 leaves carry less than 60 fF (95 less than 30 fF),
+and a leaf stage takes 0.31 ns under 30 fF against 0.41 ns over 90 fF. The
+smallest delay step (0.245 ns) plus the balancing margin (0.06 ns) cannot
+remove a lead under 0.305 ns. The gates are not sized to equal loads either:
+on run r17's global route the drain gate (9.6 fF, two trunks) takes
+0.333 ns and the row and column gates 0.504 and 0.505 ns. The delay cells at
+the levels below take up both spreads where they exceed a step.
 
 An early subtree is slowed ahead of its buffer rather than by a weaker
 buffer, because a weaker buffer also raises the subtree's slew. The steps
@@ -1152,17 +1161,68 @@ another stage. From the nearest edge point (north edge at x = 1,400 um,
 root at that point of the north edge itself (3,160 um to the farthest sink)
 would gain about 0.1 ns over today's (3.33 ns at the limits, route + 10%).
 
-A trial of the tree with another root position needs no new stage. The clk
-pin is placed by ``flow/pins.tcl`` (south edge's centre). The gates, their
-first buffers and the root buffer are placed beside the pin by
-``flow/scan_stitch.tcl`` (from ``flow/pre_cts.tcl``) at ``RSD_GATE_OFFSET``
-(20 um) into the core, which assumes the south edge. ``flow/clock_trunk.tcl``
-places the match buffer and the trunk buffers in rows above the gates and the
-branches at ``branch_reach`` (0.6) of the way out. A trial would move the pin,
-make both scripts place the cells inward from the pin's edge, and run the flow
-from placement to the clock tree stage (``4_1_cts.odb``), measured with
-``make clock-tree`` on placement parasitics. A trial at the clock tree stage
-alone, with the pin kept, can start from the placed database (``3_place.odb``).
+Root position
+^^^^^^^^^^^^^
+
+Run r19, a trial on run r16's placement at the clock tree stage, compared
+today's root with three others. The clk pin, the root buffer, the four gates and their
+trunk buffers were moved together, and ``flow/clock_trunk.tcl`` built the
+tree with the limits above. The figures come from ``scripts/clock_tree.py``
+at the slow corner, on placement parasitics and after the flow's global route
+without its repair. The farthest sink is taken along the route round the
+macros from the gate row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root (clk pin)
+     - Farthest sink
+     - Insertion and skew, placement
+     - Insertion and skew, global route
+     - Worst tree net slew, global route
+     - Worst setup, global route
+   * - South edge, x = 1,482.81 um (today)
+     - 3,422 um
+     - 3.373 and 0.367 ns
+     - 3.415 and 0.394 ns
+     - 0.531 ns
+     - -0.196 ns
+   * - North edge, x = 1,423.93 um
+     - 3,170 um
+     - 3.383 and 0.337 ns
+     - 3.408 and 0.334 ns
+     - 0.613 ns
+     - +0.365 ns
+   * - South edge, x = 1,423.93 um (under the sink centroid)
+     - 3,481 um
+     - 3.421 and 0.325 ns
+     - 3.605 and 0.527 ns
+     - 0.830 ns
+     - -0.538 ns
+   * - West edge, y = 1,478.66 um (beside the sink centroid)
+     - 3,925 um
+     - 3.468 and 0.346 ns
+     - 3.566 and 0.440 ns
+     - 0.593 ns
+     - -0.294 ns
+
+No other root gains insertion. The north edge brings the farthest sink 252 um
+nearer, but the buffer clock reaches its sinks beside macro 0 through one
+branch of 392 fF (``clknet_branch_buffer_0``), above the 300 fF limit and the
+0.60 ns slew target, and that path sets the insertion. The north root lowers
+the skew by 0.06 ns and clears the worst setup path, the enable of
+``u_buffer_gate``, whose data path from lane 0 is 0.69 ns shorter to a gate
+at the north edge. A move of 59 um along the south edge raised the insertion
+by 0.19 ns after global route, so differences of a few tens of picoseconds
+between roots lie within the spread of the tree builder itself.
+
+The clk pin is kept at the centre of the south edge. A north root is worth
+another trial once the branch limit holds for the buffer clock's south-west
+sinks. If you move the pin, start in ``flow/pins.tcl`` and run the placement
+again. ``flow/scan_stitch.tcl`` and ``flow/clock_trunk.tcl`` place the clock
+cells for a pin on the south edge and must learn the other edges, and
+``scripts/check_floorplan.py`` and the pin table in ``doc/integration.rst``
+expect clk at the centre of the south edge.
 
 Post-route clock repair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1211,7 +1271,7 @@ the base signed off. The buffers took the latest sinks later, so the
 insertion and skew of ``clk`` rose to 3.992 and 1.226 ns on sign-off's
 extraction, still misses of the own script.
 
-The picture shows the trunk, branch and tap nets of run r11's tree stage as straight
+The picture shows the trunk, branch and tap nets of run r18's tree stage as straight
 lines from driver to load over the macro outlines: ungated clock black, row
 red, column blue, buffer green and drain purple.
 
@@ -1269,10 +1329,59 @@ heights: in the first global route (run r06), with read A at 80 um and write
 B at 120 um, they ran at 93% and 83% of their horizontal tracks and the
 route overflowed. Each wrapper's port and capture registers sit in its
 channels. Other logic is kept out of the channels by blockages, and the
-cross-array buses run through the channels between the rows. The east zone and the slot east of macro 7 hold the column
-lanes, the column solver, the drain and the output, with the column control
-and its mode select between the buffer banks on the solver's start path. The
-clock enters at the centre of the south edge.
+cross-array buses run through the channels between the rows. The column
+lanes are placed where the placer puts them, mostly in the west zone (55% of
+their area in run r16), and no region holds them. The column solver sits in
+the north strip towards the east, the drain and the output at the east edge,
+with the column control and its mode select between the buffer banks on the
+solver's start path. The clock enters at the centre of the south edge.
+
+Run r20, a trial at global placement on run r16's database, fenced the lanes
+in the east zone and the slot east of macro 7. Both cases were placed with
+the flow's timing-driven global placement from the same input (run r16's
+``3_2_place_iop.odb``) at 3 threads, and routed globally with two congestion
+rounds as a probe of demand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured at global placement
+     - Lanes west
+     - Lanes east
+     - Lanes and drain east
+   * - Signal net wire length (HPWL)
+     - 4,154,171 um
+     - 4,802,916 um
+     - 4,809,885 um
+   * - Global route wire length
+     - 5,760,816 um
+     - 6,518,147 um
+     - 6,577,832 um
+   * - Global route overflow (GCell edges)
+     - 6,025
+     - 45,924
+     - 42,830
+   * - Setup WNS, slow corner, placement parasitics
+     - +1.089 ns
+     - -2.133 ns
+     - +1.237 ns
+   * - Column gate sinks, centroid and farthest from the clk pin
+     - 1,550 and 3,245 um
+     - 2,500 and 3,320 um
+     - 2,476 and 3,327 um
+
+The fence shortens the lanes' own nets by 15% but lengthens the design's
+wiring and congestion, and it takes the column clock's sinks away from the
+clock pin, so the lanes stay unfenced. If you fence them, fence the drain
+with them, because otherwise the fence takes the edge that holds the output
+pins and the path from ``out_ready`` misses setup by 2.13 ns. Note that the
+east zone and the slot have 846,000 um2 of free rows, and the lanes, the
+column solver, the drain and the column control take 372,000 um2 at global
+placement, more than the 338,000 um2 that a density of 0.40 allows. The
+fenced placements stopped at an overflow of 0.19, since the placer puts its
+timing repair buffers at the top level, outside any region. Without timing
+driven placement both cases reach 0.10, and the east case still has 5.8%
+more wire length.
 
 The macro Liberty limits addr0, wmask0 and addr1 to a 0.04 ns transition,
 which no sky130hd cell meets at the slow corner. The flow reads a run-time

@@ -1,15 +1,15 @@
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 of ``rsd`` is the commit that carries this file, tagged
-``v1.3``. It holds both revisions of the block: the base, for current
+Release 1.4 of ``rsd`` is the commit that carries this file, tagged
+``v1.4``. It holds both revisions of the block: the base, for current
 customers, and the ECO revision for the drive customer (interface
 specification, ECO revision). Both revisions are signed off: ``signoff run``
 gives SIGNOFF PASS on each, and so does ``signoff run --release``. This file
 gives what the release contains, how it was built and judged, and every item
 still open with its best figure. Releases 1.0 (tag ``v1.0``, run r13), 1.1
-(tag ``v1.1``, run r14) and 1.2 (tag ``v1.2``, run r15) are described in the
-same file at their tags.
+(tag ``v1.1``, run r14), 1.2 (tag ``v1.2``, run r15) and 1.3 (tag ``v1.3``,
+run r16) are described in the same file at their tags.
 
 Contents
 --------
@@ -38,7 +38,7 @@ Contents
      - ``signoff/rsd.toml``, ``signoff/rsd_eco.toml`` with
        ``signoff/rsd_eco_frozen.toml``, ``signoff/pending``
    * - Hand-off views of both revisions (written and checked from run
-       r16's databases: PASS for each)
+       r18's databases: PASS for each)
      - ``make handoff``, into ``build/handoff/base`` and ``build/handoff/eco``
    * - Documents
      - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``,
@@ -49,22 +49,22 @@ Layouts, netlists, SPEF, Liberty and GDS are built, never committed.
 How it was built and judged
 ---------------------------
 
-Run r16 (``runs/r16-eco-release.rst``) built both revisions from one clean
-clone of commit 9c6b89f, with an empty build folder and no stamps recorded
-by hand: ``make signoff SIGNOFF_ARGS=--record`` (the base's flow to GDS,
-the ECO on its routed database, ``signoff run`` and the figure scripts on
-each), then ``signoff run --release`` on each revision and ``make
-handoff``. The commits after 9c6b89f up to this file's change documents and
-records only. The base repeated run r15 exactly: its final database has
-r15's sha1 (only the GDS differs, by its time stamps), and the figures that
-sign-off records are r15's.
+Run r18 (``runs/r18-clock-tree-release.rst``) built both revisions from one
+clean clone with an empty build folder: commit 90b7cb0, moved on to 7cfb74c
+before the ECO flow started (``eco/eco_patch.py`` only). ``make signoff``
+built the base to GDS and the ECO on its routed database. The sign-off
+command refuses ``--record`` and ``--release`` in one run, so
+``signoff run --record`` and then ``signoff run --release`` were run by hand
+on each revision, with the figure scripts, and then ``make handoff``. The
+commits after 7cfb74c up to this file's change are documents, records and
+``scripts/clock_tree.py``, which now also prints the late-to-early spread.
 
-Against release 1.2, the touch-up buffers the data nets that its
-``repair_design`` leaves over a limit, with the post-route stage's
-procedure, and fails when one remains. ``[frozen]`` in the ECO's sign-off
-names exactly the 40 cells that the patch adds or sweeps, in a table that
-the patch script writes. The ECO's mixed-limit checks run inside the
-``limits`` run, which the bench check counts.
+Against release 1.3, the core clock's tree is built by
+``flow/clock_trunk.tcl`` with limits at every level, an estimate that
+follows the route round the macros, buffer points snapped out of the macros
+and the write S channel, and delay cells ahead of early subtrees (plan,
+sections Clock tree and Derivation of the tree). The ECO patch counts a
+clock leaf's registers against its 24-sink limit (design review CR-11).
 
 .. list-table::
    :header-rows: 1
@@ -91,17 +91,23 @@ Each open item stands in ``signoff/pending`` with the attempts made on it.
      - Limit
      - Best figure
      - Where it stands
-   * - Base and ECO: ``clk`` insertion and skew (own script)
-     - 3.5 ns, 0.7 ns
-     - 3.992 and 1.226 ns in r16 and r15 (base; 3.894 and 1.133 ns in
-       r14, 4.178 and 1.402 ns in r13)
-     - the designed tree's load estimate does not see the macros (design
-       review CR-1 to CR-3); the plan (section Next clock tree) derives the
-       next tree, which is not yet built
+   * - Base and ECO: ``clk`` skew (own script)
+     - 0.7 ns
+     - 0.763 ns in r18 (insertion 3.474 ns, within 3.5 ns; r16 1.226 ns)
+     - the delay cells are chosen on placement parasitics (design review
+       CR-10); trial r22 reached 0.643 ns by delay cells in the post-route
+       stage on r18's database but left one antenna net, so it is not in
+       the flow
    * - Both: dropped SDS's reread entry
      - interface specification
      - no failing test
      - the RTL frees the entry in queue order, not at the drop
+
+The insertion's lower bound from today's pin is 3.17 ns with light loads and
+3.43 ns at the limits (plan, Lower bound of insertion). Trial r19 found no
+root position with more margin, and trial r21's route-aware estimate moves
+the overload from trunks to branches. Design review CR-9, CR-10 and CR-13
+are open.
 
 Mode select
 -----------
@@ -114,11 +120,11 @@ start path. Its setup slack at the slow corner on sign-off's extraction, from
    :header-rows: 1
 
    * - Path
-     - Base, r16
-     - ECO, r16
+     - Base, r18
+     - ECO, r18
    * - From the bank mode flops
-     - 2.555 ns
-     - 2.545 ns
+     - 2.735 ns
+     - 2.731 ns
    * - Into the bank mode flops
-     - 1.728 ns
-     - 1.499 ns
+     - 1.759 ns
+     - 1.550 ns

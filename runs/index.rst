@@ -243,9 +243,67 @@ are estimates.
      -
      -
      - r17-clock-tree-trial.rst
+   * - r18
+     - clean clone of 90b7cb0 (7cfb74c for the ECO), the tree of
+       ``flow/clock_trunk.tcl``
+     - GDS of both revisions, full sign-off and release runs; base and ECO
+       SIGNOFF PASS; clk 3.474 / 0.763 ns
+     - +0.223 ns after global routing, +0.109 ns at sign-off (ECO
+       +0.110 ns)
+     - 0
+     - +0.065 ns at the fast corner (ECO +0.065 ns)
+     - 0
+     - 0 (detailed route), 0 antenna nets (ECO 0)
+     - 46,879 synthesized, 64,486 final
+     - 813,167 um2 routed
+     - r18-clock-tree-release.rst
+   * - r19
+     - run r16's placement, four clock root positions
+     - clock tree stage and global route only
+     - +0.513 ns after the clock tree stage (today's root)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r19-root-position-trial.rst
+   * - r20
+     - run r16's database, column lanes fenced in the east
+     - global placement and a probe global route
+     - +1.089 ns at placement (lanes west)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20-lanes-east-trial.rst
+   * - r21
+     - run r16's placement, route-aware tree estimate and balancing
+     - clock tree stage and global route only
+     - +0.354 and +0.147 ns at global route
+     -
+     -
+     -
+     -
+     -
+     -
+     - r21-route-aware-tree-trial.rst
+   * - r22
+     - run r18's routed database, post-route skew balancing
+     - post-route stage and touch-up only; clk skew 0.643 ns
+     - +0.098 ns on the stage's extraction
+     -
+     - +0.065 ns at the fast corner
+     -
+     - 1 antenna net left
+     -
+     -
+     - r22-post-route-balancing-trial.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in
 r10-repair-at-global-route.rst, r11-designed-clock-tree.rst,
 r12-post-route-repair.rst, r13-release.rst, r14-clock-repair.rst,
-r15-touch-up.rst and r16-eco-release.rst.
+r15-touch-up.rst, r16-eco-release.rst and r18-clock-tree-release.rst.

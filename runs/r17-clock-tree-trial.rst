@@ -1,7 +1,7 @@
 r17: the next clock tree at the clock tree stage and global route
 ==================================================================
 
-Run r17 built the next clock tree of the plan (section Next clock tree) on
+Run r17 built the next clock tree of the plan (section Derivation of the tree) on
 run r15's placed database, ran the clock tree stage at 4 threads in a
 scratch work folder, and measured both trees with ``scripts/clock_tree.py``
 on placement parasitics and, after the flow's global route without its

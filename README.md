@@ -12,74 +12,64 @@ and counts them on APB.
 
 ![Units of the routed block](doc/images/units.png)
 
-The picture shows the base's routed database of run r15 (commit 53e5108),
-which run r16 rebuilt bit for bit, with its units by colour: the three
-macro rows, the row path in the north, the column solver and register file
-in the north-east, most of the column lanes' cells in the west zone (the
-plan gives them the east zone, and no placement region holds them there),
-the buffer's logic in the channels, and the clock tree's root, trunk and
-branch nets fanning out from the clock pin at the centre of the south edge
-(`make unit-image`).
+The picture shows the base's routed database of run r18 (commit 7cfb74c)
+with its units by colour: the three macro rows, the row path in the north,
+the column solver and register file in the north-east, most of the column
+lanes' cells in the west zone (run r20 measured them fenced in the east and
+kept them west), the buffer's logic in the channels, and the clock tree's
+root, trunk and branch nets fanning out from the clock pin at the centre of
+the south edge (`make unit-image`).
 
 ## Status
 
-Release 1.3 is described in `doc/release.rst`. Both revisions are signed
+Release 1.4 is described in `doc/release.rst`. Both revisions are signed
 off: `signoff run` gives SIGNOFF PASS on the base and on the ECO revision,
-and so does `signoff run --release` on each. Both were built by run r16
-(`runs/r16-eco-release.rst`) from one clean clone of commit 9c6b89f, with an
-empty build folder: `make signoff SIGNOFF_ARGS=--record`, then `signoff run
---release` on each revision and `make handoff`.
+and so does `signoff run --release` on each. Both were built by run r18
+(`runs/r18-clock-tree-release.rst`) from one clean clone with an empty build
+folder (commit 90b7cb0, moved on to 7cfb74c before the ECO flow, a change to
+`eco/eco_patch.py` only). `make signoff` built both revisions; the sign-off
+command refuses `--record` and `--release` in one run, so the four sign-off
+runs were started by hand with the Makefile's commands, then `make handoff`.
 
 | Revision | `signoff run` | `signoff run --release` | Open |
 |---|---|---|---|
-| base | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | own script: clock insertion and skew |
-| ECO | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | own script: clock insertion and skew |
+| base | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | own script: clock skew |
+| ECO | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | own script: clock skew |
 
-Closed since release 1.2 (run r15): the ECO's last slew pin, on the base
-net `net9195`, which a neighbour rerouted by the ECO's detailed route had
-loaded with 68 fF of coupling (the touch-up now buffers such nets); the
-ECO's `[frozen]` exceptions, narrowed from four whole units to the 40 cells
-that the patch adds or sweeps; and the ECO's mixed-limit checks, now in a
-run that the bench check counts. DRC, LVS, routing, IR drop, equivalence,
-the RTL proof, the gate-level bench, coverage and the mutant bar pass on
-both revisions. Each open item stands in `signoff/pending` with its figure
-and the attempts made on it.
+Closed since release 1.3: `clk` insertion, now 3.474 ns against 3.5 ns with
+the tree of `flow/clock_trunk.tcl` (plan, sections Clock tree and
+Derivation of the tree), and the ECO patch's count of clock leaf sinks
+(design review CR-11). Skew fell from 1.226 to 0.763 ns and still misses
+0.7 ns. Trial r22 (`runs/r22-post-route-balancing-trial.rst`) took it to
+0.643 ns on r18's routed database by delay cells in the post-route stage,
+but left one antenna net, so that change is not in the flow.
 
-| Target | Limit | Base, r16 | ECO, r16 |
+| Target | Limit | Base, r18 | ECO, r18 |
 |---|---|---|---|
 | Input throughput, bench `workload` | 4.0 bytes/cycle | 4.000 | 4.000 |
 | First byte after last input | 2,000 cycles | 373 | 373 |
-| RTL lines and branches covered | 90% | 100%, 100% (3 points excluded) | 100%, 100% |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| Setup slack, slow corner, sign-off extraction | 0 | +0.109 ns | +0.152 ns |
-| Hold slack, fast corner | 0 | +0.055 ns | +0.054 ns |
-| Slew over 0.75 ns, slow / typical / fast | 0 pins | 0 / 0 / 0 | 0 / 0 / 0 |
-| Capacitance over the limits | 0 pins | 0 | 0 |
-| Clock pin slew at typical | 150 ps | 126.16 ps | 126.16 ps |
-| Port skew of `clk`, slow corner | 0.5 ns | 0.314 ns | 0.315 ns |
-| Clock insertion and skew of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns, 0.7 ns | 3.992 and 1.226 ns (miss) | 3.997 and 1.231 ns (miss, the base's tree) |
-| Antenna nets | 0 | 0 | 0 |
+| Setup slack, slow corner, sign-off extraction | 0 | +0.109 ns | +0.110 ns |
+| Hold slack, fast corner | 0 | +0.065 ns | +0.065 ns |
+| Slew and capacitance over the limits | 0 pins | 0 | 0 |
+| Clock pin slew at typical | 150 ps | 118.98 ps | 118.98 ps |
+| Port skew of `clk`, slow corner | 0.5 ns | 0.343 ns | 0.344 ns |
+| Clock insertion of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns | 3.474 ns | 3.474 ns |
+| Clock skew of `clk`, same | 0.7 ns | 0.763 ns (miss) | 0.763 ns (miss) |
 | Die area | 6.31 mm2 | 6.308 mm2 | 6.308 mm2 (outline frozen) |
-| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 placed at five lanes (plan, Units) | 64,569 | 64,786 |
-| ECO cells added plus moved | 300 | | 184 (sign-off's count; diodes not counted) |
-| Utilization after routing | 70% | 49.83% | 49.87% |
-| Idle standard-cell power against full load | 15% | 5.1% (estimate) | 5.2% (estimate) |
-| Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,126 to 1,127 flops a core chain) | pass (1,126 to 1,140 flops a core chain) |
+| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 | 64,486 | 64,719 |
+| ECO cells added plus moved | 300 | | 180 |
+| Utilization after routing | 70% | 49.82% | 49.87% |
+| Idle standard-cell power against full load | 15% | 5.4% (estimate) | 5.5% (estimate) |
+| Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,126 to 1,127 flops a core chain) | pass (1,126 to 1,140) |
 | Four-state reset simulation | no unknown control output | pass (2,195 checks) | pass (2,195 checks) |
 | DRC, LVS | none | 0 markers, clean | 0 markers, clean |
 | Static IR drop | 3% per rail | 0.039% (estimate: typical-only SRAM model) | 0.039% (estimate) |
 
-Every figure comes from run r16, whose recorded sign-off runs used signoff
-1.6d at 4 jobs, the base's beside the ECO's flow. Power, IR drop and SRAM
-timing rest on the SRAM's typical-only model and are estimates. CI (`bash
-.ci/run`) passed on commit a77fe15 (release 1.2) in 1,086 s on the CI
-service; it was not run by hand for release 1.3.
-
-Commits after the release tag carry work on the next clock tree (plan,
-section Next clock tree): `flow/clock_trunk.tcl` builds it, and run r17
-measured it at the clock tree stage and at global route on run r15's
-placement only (`runs/r17-clock-tree-trial.rst`). The base at those
-commits is neither routed nor signed off.
+Every figure comes from run r18, whose sign-off runs used signoff 1.6d at
+4 jobs. Power, IR drop and SRAM timing rest on the SRAM's typical-only model
+and are estimates. CI (`bash .ci/run`) passed on the CI service in 1,017 s
+on commit 90b7cb0; it was not run again for release 1.4. Coverage and
+mutants are those of the bench, which release 1.4 does not change.
 
 The RTL was frozen at commit b5267b0 and changed twice since, each time for a
 setup miss of a sign-off report: the buffer gate's enable and the fill's claim
@@ -136,5 +126,5 @@ clean checkout at 8 threads.
 - `doc/design_review.rst`: faults found in the plan and the tests that cover
   them.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release.rst`: what release 1.3 contains and what is still open.
+- `doc/release.rst`: what release 1.4 contains and what is still open.
 - `runs/`: the table of runs and a record of each run that decided something.
