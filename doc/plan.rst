@@ -1271,6 +1271,94 @@ the base signed off. The buffers took the latest sinks later, so the
 insertion and skew of ``clk`` rose to 3.992 and 1.226 ns on sign-off's
 extraction, still misses of the own script.
 
+Trim of early subtrees
+^^^^^^^^^^^^^^^^^^^^^^
+
+The tree's delay cells are chosen on placement parasitics (design review
+CR-10). Once routed, in run r18, the drain clock's and the ungated clock's
+early leaves came about 0.45 ns earlier than on the global route, while the
+row clock's latest sinks stayed, and skew ended at 0.763 ns on sign-off's
+extraction. After its port delays the post-route stage therefore trims the
+tree on its own extraction of the routed database (``clock_delay_subtrees``
+in ``flow/eco_clock.tcl``):
+
+- the target is the latest register arrival of ``clk`` less an offset of
+  0.40 ns;
+- a leaf buffer whose latest sink, through any port delay below it, leads
+  the target by more than a margin of 0.10 ns plus the smallest step
+  (0.165 ns) gets a chain of delay cells at its input; a tap whose leaves
+  all lead that much gets one chain for its least early leaf, and its
+  leaves get their own only if they are still that early;
+- each chain fills the lead, longest step first, and never passes the
+  target; each cell is placed at the buffer it delays, then legalized and
+  routed with the stage's other changes, before its setup and hold repair
+  and antenna rounds;
+- after each round (two at most) the stage reads its extraction again for
+  every net whose pins are unchanged: a net whose only change is a buffer's
+  input pin taken by a delay cell keeps its extracted values under the
+  delay cell's pin, so that only the short nets inside the chains carry
+  estimates;
+- the stage fails if the latest arrival after the trim is above the figure
+  before it (``make trim-test`` runs the stage with its target 0.3 ns past
+  the latest sink and must see it stop there), and, as before, if the
+  routed result's insertion rises more than 5 ps over the input's or any
+  net is left over a slew, capacitance or antenna limit.
+
+The figures follow from what the records measured:
+
+- the steps are medians over eight leaves each, one cell ahead of each of
+  the 64 earliest leaves of run r18's routed database, on its extraction at
+  the slow corner with the late derate (trial r22). They run about 0.1 ns
+  below the placement figures that ``flow/clock_trunk.tcl`` uses, and a tap's
+  step comes shorter than a leaf's, which is why a second round follows;
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Cell
+       - Step, median
+       - Range
+     * - clkdlybuf4s25_1
+       - 0.538 ns
+       - 0.487 to 0.568 ns
+     * - clkdlybuf4s15_1
+       - 0.382 ns
+       - 0.333 to 0.406 ns
+     * - clkdlybuf4s15_2
+       - 0.360 ns
+       - 0.303 to 0.377 ns
+     * - clkdlybuf4s18_2
+       - 0.333 ns
+       - 0.272 to 0.349 ns
+     * - clkbuf_4
+       - 0.213 ns
+       - 0.151 to 0.222 ns
+     * - clkbuf_2
+       - 0.165 ns
+       - 0.123 to 0.208 ns
+
+- a leaf left alone can sit as early as the target less the margin and the
+  smallest step, so skew after the trim is at most the offset plus the
+  margin plus 0.165 ns on the stage's extraction. The stage's extraction
+  read r18's tree 9 ps wider than sign-off's (0.772 against 0.763 ns), so a
+  bound set on it holds on sign-off's. The bound is set at 0.665 ns, which
+  keeps 0.035 ns of the specification's 0.7 ns for what the later stages
+  change (the touch-up and the ECO's repair place no clock cells, but the
+  ECO hangs new registers on leaves);
+- the margin must be wider than any step falls short of its median
+  (0.062 ns at most, clkbuf_4), so that a leaf whose chain came short is
+  still over the line in the second round and gets another cell; it is
+  0.10 ns, and the offset takes the rest of the bound, 0.40 ns;
+- a chain overshoots the target by at most the spread of its cells above
+  their medians (0.043 ns for one clkbuf_2), which leaves a trimmed leaf
+  0.35 ns or more below the latest sink. The trim therefore cannot take up
+  the insertion's margin (26 ps in run r18, 3.474 against 3.5 ns), and the
+  check above makes any rise a failure rather than a figure.
+
+Trial r22 ran this on a copy of run r18's routed database: 13 cells, skew
+0.643 ns and insertion 3.474 ns on the stage's extraction, with one data
+net left over its antenna ratio; run r23 traced that net (its record).
+
 The picture shows the trunk, branch and tap nets of run r18's tree stage as straight
 lines from driver to load over the macro outlines: ungated clock black, row
 red, column blue, buffer green and drain purple.

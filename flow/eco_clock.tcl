@@ -479,7 +479,10 @@ proc clock_buffer_nets {} {
 }
 
 # Write a corner's parasitics without the listed nets
-proc clock_spef_without {source nets target} {
+# Each pair of moves names a clock buffer and the delay cell that took its
+# input pin. The pin's nodes pass to the delay cell under a new entry of the
+# name map, so that the driving net keeps its extracted values.
+proc clock_spef_without {source nets target {moves {}}} {
   set skip [dict create]
   foreach name $nets {
     dict set skip $name 1
@@ -487,17 +490,36 @@ proc clock_spef_without {source nets target} {
   set input [open $source]
   set output [open $target w]
   set names [dict create]
+  set indices [dict create]
+  set last 0
+  set renames {}
+  set mapped [expr {[dict size $moves] == 0}]
   set copy 1
   while {[gets $input line] >= 0} {
     if {[string match {\*[0-9]* *} $line]} {
       set space [string first " " $line]
-      dict set names [string range $line 0 $space-1] [string range $line $space+1 end]
+      set index [string range $line 0 $space-1]
+      dict set names $index [string range $line $space+1 end]
+      dict set indices [string range $line $space+1 end] $index
+      set last [expr {max($last, [string range $index 1 end])}]
+    } elseif {!$mapped && $last > 0 && [string match {\*[A-Z]*} $line]} {
+      dict for {old new} $moves {
+        if {[dict exists $indices $old]} {
+          incr last
+          puts $output "*$last $new"
+          lappend renames " [dict get $indices $old]:A " " *$last:A "
+        }
+      }
+      set mapped 1
     }
     if {[string match {\*D_NET *} $line]} {
       set index [lindex [split $line " "] 1]
       set copy [expr {![dict exists $names $index] || ![dict exists $skip [dict get $names $index]]}]
     }
     if {$copy} {
+      if {[llength $renames] > 0} {
+        set line [string map $renames $line]
+      }
       puts $output $line
     }
     if {!$copy && [string match {\*END*} $line]} {
@@ -506,6 +528,7 @@ proc clock_spef_without {source nets target} {
   }
   close $input
   close $output
+  return [expr {[llength $renames] / 2}]
 }
 
 # Delay the port registers that the tree reaches early
@@ -569,4 +592,185 @@ proc clock_delay_ports {} {
     }
   }
   return $index
+}
+
+# Return the delay cells whose steps fill a lead, longest first
+proc clock_chain {steps lead} {
+  set chain {}
+  foreach {master step} $steps {
+    while {$step <= $lead} {
+      lappend chain $master
+      set lead [expr {$lead - $step}]
+    }
+  }
+  return $chain
+}
+
+# Return the latest late arrival over the sinks of a leaf, through any port
+# delay cell below it
+proc clock_leaf_latest {inst} {
+  set latest {}
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match *diode* [[$load getMaster] getName]]} {
+        continue
+      }
+      if {[string match *eco_skew_buffer_* [$load getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+        continue
+      }
+      set arrival [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# Slow the early subtrees
+# A chain of delay cells goes ahead of each leaf whose latest sink leads the
+# target (the tree's latest less ::clock_balance_offset) by more than
+# ::clock_balance_margin plus the smallest step, and ahead of a tap whose
+# leaves all do. Each chain fills the lead without passing the target, so the
+# latest subtrees are never delayed. The steps were measured on run r18's
+# routed extraction at ss_100C_1v60 with the late derate, one cell ahead of
+# each of the 64 earliest leaves (median of eight). They are about 0.1 ns
+# shorter than clock_trunk.tcl's placement figures, and a tap's step can be
+# shorter still, so the stage runs this in rounds on the extraction. Returns
+# the delay cells, adds to ::clock_moves the buffers whose input pin a delay
+# cell took, and numbers the cells from ::clock_delay_cells.
+proc clock_delay_subtrees {round} {
+  set steps {
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.538
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.382
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.360
+    sky130_fd_sc_hd__clkdlybuf4s18_2 0.333
+    sky130_fd_sc_hd__clkbuf_4 0.213
+    sky130_fd_sc_hd__clkbuf_2 0.165
+  }
+  set block [ord::get_db_block]
+  set arrivals [lmap pin [dict values [clock_register_pins clk]] {get_property $pin arrival_max_rise}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set target [expr {$latest - $::clock_balance_offset}]
+  set margin [expr {$::clock_balance_margin + [lindex $steps end]}]
+  puts "eco clock: subtrees round $round: latest sink [format %.3f $latest] ns, target [format %.3f $target] ns, margin [format %.3f $margin] ns"
+
+  # Measure the leads of the leaves
+  set leads [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_clk [$inst getName]]} {
+      set leaf_latest [clock_leaf_latest $inst]
+      if {$leaf_latest ne ""} {
+        dict set leads [$inst getName] [expr {$target - $leaf_latest}]
+      }
+    }
+  }
+
+  # Delay the taps whose leaves are all early
+  set chains {}
+  set shifts [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_tap_*_clk [$inst getName]]} {
+      continue
+    }
+    set leaves {}
+    set early 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      set load [[$iterm getInst] getName]
+      if {![$iterm isInputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      if {![dict exists $leads $load] || [dict get $leads $load] <= $margin} {
+        set early 0
+        break
+      }
+      lappend leaves $load
+    }
+    if {!$early || [llength $leaves] == 0} {
+      continue
+    }
+    set lead [tcl::mathfunc::min {*}[lmap leaf $leaves {dict get $leads $leaf}]]
+    set chain [clock_chain $steps $lead]
+    set shift 0.0
+    foreach master $chain {
+      set shift [expr {$shift + [dict get $steps $master]}]
+    }
+    foreach leaf $leaves {
+      dict set shifts $leaf $shift
+    }
+    lappend chains $inst $chain $lead
+  }
+
+  # Delay the leaves still early
+  dict for {name lead} $leads {
+    if {[dict exists $shifts $name]} {
+      set lead [expr {$lead - [dict get $shifts $name]}]
+    }
+    if {$lead > $margin} {
+      lappend chains [$block findInst $name] [clock_chain $steps $lead] $lead
+    }
+  }
+
+  # Insert each chain at its buffer, first cell nearest the driving net
+  set number 0
+  foreach {inst chain lead} $chains {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($::clock_units)}] [expr {$y / double($::clock_units)}]]
+    foreach master $chain {
+      set pin [get_pins $name/A]
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+        -buffer_name clkbuf_skew_delay_ -net_name clknet_skew_delay_
+      [[$inst findITerm A] getNet] setSigType CLOCK
+
+      # Rename the cell, since insert_buffer appends a number of its own
+      set cell [[clock_net_driver [[$inst findITerm A] getNet]] getInst]
+      $cell rename clkbuf_skew_delay_${::clock_delay_cells}_clk
+      incr ::clock_delay_cells
+      if {![dict exists $::clock_moves $name]} {
+        dict set ::clock_moves $name [$cell getName]
+      }
+      incr number
+    }
+    puts "eco clock: subtrees round $round: $name [format %.3f $lead] ns ahead of the target, behind\
+      [join [string map {sky130_fd_sc_hd__ {}} $chain] {, }]"
+  }
+  puts "eco clock: subtrees round $round: [expr {[llength $chains] / 3}] buffers delayed by $number cells"
+  return $number
+}
+
+# Read the extraction again for every net whose pins are unchanged
+# A net whose only change is a buffer's input pin taken by a delay cell keeps
+# its extracted values under the delay cell's pin. Returns the changed nets.
+proc clock_read_kept {block pins_before moves} {
+  set taken [dict create]
+  dict for {buffer cell} $moves {
+    dict set taken $cell/A $buffer/A
+  }
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [eco_net_pins $net]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+      continue
+    }
+    set mapped [lsort [lmap pin $pins {expr {[dict exists $taken $pin] ? [dict get $taken $pin] : $pin}}]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $mapped} {
+      lappend changed $name
+    }
+  }
+  foreach corner {slow fast} {
+    clock_spef_without $::env(OBJECTS_DIR)/5_4_eco_before_$corner.spef $changed \
+      $::env(OBJECTS_DIR)/5_4_eco_kept_$corner.spef $moves
+  }
+  eco_read_parasitics $::env(OBJECTS_DIR)/5_4_eco_kept
+  return $changed
 }

@@ -299,16 +299,152 @@ proc eco_unroute {block before pins_before} {
 # r11's database. On run r12's database three rounds left two nets. Routing
 # the nets still over afresh in later rounds made the router move their
 # neighbours (13 nets over after the second such round), so the later rounds
-# only add diodes.
+# only add diodes, but for a pin over its ratio in two rounds running, whose
+# cell is resized (eco_antenna_resize).
 proc eco_route_antennas {prefix} {
   set violations [eco_detailed_route ${prefix}first]
   set round 0
-  while {[check_antennas] > 0 && $round < 5} {
+  set previous [dict create]
+  while {$round < 5} {
+    set report $::env(REPORTS_DIR)/5_4_eco_antennas_${prefix}round_$round.log
+    set count [check_antennas -report_file $report]
+    if {$count == 0} {
+      break
+    }
     incr round
+    set pins [eco_antenna_pins $report $count]
+    set stubborn [dict filter $pins script {pin factor} {dict exists $previous $pin}]
+    set previous $pins
+    if {[dict size $stubborn] > 0} {
+      eco_antenna_resize $stubborn
+    }
     repair_antennas -ratio_margin 10
     set violations [eco_detailed_route ${prefix}antenna_$round]
   }
   return [list $violations $round]
+}
+
+# Return the pins over an antenna ratio in a check_antennas report
+# Each pin maps to its worst ratio over the required one. A report that
+# lists fewer nets than check_antennas counted, or a violation whose ratio
+# cannot be read, is an error, so that no violation goes unseen.
+proc eco_antenna_pins {report count} {
+  set pins [dict create]
+  set nets {}
+  set pin ""
+  set ratio ""
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      lappend nets $net
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      set ratio ""
+    } elseif {[regexp {^\s+(?:Partial|Cumulative) (?:side )?area ratio:\s+([0-9.eE+-]+)} $line -> ratio]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$pin eq "" || $ratio eq "" || ![regexp {Required ratio:\s+([0-9.eE+-]+)} $line -> required] || $required <= 0} {
+        close $stream
+        error "eco: unread antenna violation in $report: $line"
+      }
+      set factor [expr {$ratio / $required}]
+      if {![dict exists $pins $pin] || [dict get $pins $pin] < $factor} {
+        dict set pins $pin $factor
+      }
+    }
+  }
+  close $stream
+  if {[llength $nets] < $count || [dict size $pins] == 0} {
+    error "eco: $report lists [llength $nets] nets and [dict size $pins] pins, check_antennas counted $count nets"
+  }
+  return $pins
+}
+
+# Return the gate area of each input pin in the cell LEF, by master and pin
+proc eco_gate_areas {} {
+  if {[info exists ::eco_gate_area_table]} {
+    return $::eco_gate_area_table
+  }
+  set table [dict create]
+  foreach lef $::env(SC_LEF) {
+    set stream [open $lef]
+    set macro ""
+    set pin ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {$macro ne "" && $pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+        dict set table $macro $pin $area
+      }
+    }
+    close $stream
+  }
+  set ::eco_gate_area_table $table
+  return $table
+}
+
+# Resize the cells of pins that stay over an antenna ratio
+# repair_antennas puts its diodes beside the gate, but the router joins them
+# to the net elsewhere, so the pin's own metal island stays as it was. On
+# run r22's database ten diodes on net38203 left u_buffer/_6736_/C (or4_1)
+# at a met1 side-area ratio of 469.86 against 400 through five rounds, and a
+# full new route of the net in run r23 gave the same ratio. A larger cell of
+# the same function with more gate area on the pin lowers the ratio in
+# proportion: each such cell takes the smallest size whose gate area covers
+# the pin's ratio with 15% to spare. The resized cells are legalized and
+# their nets routed globally again in an incremental route of their own.
+# Returns the cells resized.
+proc eco_antenna_resize {pins} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set areas [eco_gate_areas]
+  set cells_before [eco_cell_states $block]
+  set pins_before [eco_net_states $block]
+  set resized 0
+  global_route -start_incremental
+  dict for {pin factor} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    set terminal [string range $pin $slash+1 end]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for antenna pin $pin"
+    }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $areas $master $terminal] || ![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+      puts "eco: antenna pin $pin: no gate area or size for $master, diodes only"
+      continue
+    }
+    set need [expr {[dict get $areas $master $terminal] * $factor * 1.15}]
+    set choice ""
+    foreach candidate [lsort -integer [lmap name [dict keys $areas] {
+        if {![regexp "^[string map {. \\.} $stem]_(\[0-9\]+)\$" $name -> n] || $n <= $size} continue
+        set n}]] {
+      set name ${stem}_$candidate
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && [dict exists $areas $name $terminal] && [dict get $areas $name $terminal] >= $need
+          && [$db findMaster $name] ne "NULL"} {
+        set choice $name
+        break
+      }
+    }
+    if {$choice eq ""} {
+      puts "eco: antenna pin $pin: no size of $stem has [format %.4f $need] um2 of gate area, diodes only"
+      continue
+    }
+    $inst swapMaster [$db findMaster $choice]
+    puts "eco: antenna pin $pin at [format %.2f $factor] of its ratio: [$inst getName] from $master to $choice"
+    incr resized
+  }
+  if {$resized > 0} {
+    eco_legalize $block $cells_before
+    eco_unroute $block $cells_before $pins_before
+  }
+  global_route -end_incremental
+  return $resized
 }
 
 # Fill, join the supplies and write the database

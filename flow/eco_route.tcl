@@ -93,19 +93,39 @@ set delayed [clock_delay_ports]
 # with only the split branch estimated, on the same database, the mean read
 # 0.13 ns early, since that estimate is low, and 227 port registers ended
 # beyond 0.4 ns.
-set changed_nets {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net])} {
-    lappend changed_nets $name
+set changed_nets [clock_read_kept $block $pins_before {}]
+set clock_untrimmed [clock_state "after $resized larger drivers, $buffered clock net buffers and $delayed port delays"]
+
+# Slow the early subtrees on the extraction (the trim)
+# The plan's clocking section derives the figures. A leaf left alone can sit
+# as early as the target less the margin and the smallest step, so skew is
+# at most ::clock_balance_offset + ::clock_balance_margin + 0.165 ns =
+# 0.665 ns on this stage's extraction, 0.035 ns inside the specification's
+# 0.7 ns; run r18 read 0.772 ns here against sign-off's 0.763 ns, so the
+# stage's figure is the higher of the two. On run r18's extraction the
+# subtrees of the drain and ungated clocks came 0.4 ns earlier than on the
+# global route, while the row clock's latest stayed. Each chain stops short
+# of the target, so the latest sinks are never delayed; the stage fails if
+# the latest arrival rises at all. RSD_CLOCK_BALANCE_OFFSET replaces the
+# offset only for the bad-input test of that check (tests/cases/README.md).
+set clock_balance_offset [expr {[info exists ::env(RSD_CLOCK_BALANCE_OFFSET)] ? $::env(RSD_CLOCK_BALANCE_OFFSET) : 0.40}]
+set clock_balance_margin 0.10
+set clock_moves [dict create]
+set clock_delay_cells 0
+for {set round 1} {$round <= 2} {incr round} {
+  set cells [clock_delay_subtrees $round]
+  set changed_nets [clock_read_kept $block $pins_before $::clock_moves]
+  if {$cells == 0} {
+    break
   }
+  clock_state "after subtree round $round"
 }
-foreach corner {slow fast} {
-  clock_spef_without $::env(OBJECTS_DIR)/5_4_eco_before_$corner.spef $changed_nets \
-    $::env(OBJECTS_DIR)/5_4_eco_kept_$corner.spef
+set subtree_cells $clock_delay_cells
+set clock_trimmed [clock_state "after $subtree_cells subtree delay cells"]
+if {[dict get $clock_trimmed insertion] > [dict get $clock_untrimmed insertion]} {
+  error "eco clock: the trim delayed the latest sink: insertion [format %.4f [dict get $clock_trimmed insertion]] ns,\
+    [format %.4f [dict get $clock_untrimmed insertion]] ns before"
 }
-eco_read_parasitics $::env(OBJECTS_DIR)/5_4_eco_kept
-clock_state "after $resized larger drivers, $buffered clock net buffers and $delayed port delays"
 eco_state "after the clock repair, [llength $changed_nets] changed nets on estimates"
 eco_step "repaired the clock tree"
 

@@ -114,9 +114,11 @@ proc eco_limit_pins {report} {
 
 # Return the faults of a repaired database against its input
 # Each state holds the worst slacks by corner and the count of data nets over
-# their limits. A routing fault, a slack below both zero and the input's, or
-# more data nets over their limits than before is a fault. Only the slacks
-# named in slack_keys are judged (all four unless given).
+# their limits. A routing fault, any net left over its antenna ratio (whatever
+# the input held), a slack below both zero and the input's, or more data nets
+# over their limits than before is a fault. The input's antenna count must be
+# known, so that the log can give it. Only the slacks named in slack_keys are
+# judged (all four unless given).
 proc eco_faults {input output violations antennas {slack_keys {setup_slow setup_fast hold_slow hold_fast}}} {
   set faults {}
   if {![string is integer -strict $violations] || $violations > 0} {
@@ -124,7 +126,7 @@ proc eco_faults {input output violations antennas {slack_keys {setup_slow setup_
   }
   if {![dict exists $input antennas]} {
     lappend faults "no antenna count of the input"
-  } elseif {![string is integer -strict $antennas] || $antennas > [dict get $input antennas]} {
+  } elseif {![string is integer -strict $antennas] || $antennas > 0} {
     lappend faults "antenna violations: $antennas, [dict get $input antennas] before"
   }
   foreach key $slack_keys {

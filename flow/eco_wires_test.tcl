@@ -1,6 +1,7 @@
 # Post-route repair check test
 
 source [file join [file dirname [info script]] eco_wires.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Build a block with one net for each case
 set db [ord::get_db]
@@ -97,13 +98,43 @@ check setup_worse [llength [eco_faults $input [dict replace $good setup_slow -2.
 check hold_worse [llength [eco_faults $input [dict replace $good hold_fast -0.095] 0 0]] 1
 check new_hold_miss [llength [eco_faults $input [dict replace $good hold_slow -0.001] 0 0]] 1
 check more_data_nets [llength [eco_faults $input [dict replace $good data_nets 15] 0 0]] 1
-check antennas_as_before [llength [eco_faults [dict replace $input antennas 3] $good 0 2]] 0
+check antennas_left_from_input [llength [eco_faults [dict replace $input antennas 3] $good 0 2]] 1
 check more_antennas [llength [eco_faults [dict replace $input antennas 3] $good 0 4]] 1
+check antennas_cleared [llength [eco_faults [dict replace $input antennas 3] $good 0 0]] 0
 check no_input_antennas [llength [eco_faults [dict remove $input antennas] $good 0 0]] 1
 check same_setup_miss [llength [eco_faults $input [dict replace $good setup_slow -0.028] 0 0]] 0
 check slack_left_over [llength [eco_faults $input [dict replace $good hold_slow -0.057] 0 0 {}]] 0
 check slack_left_router [llength [eco_faults $input [dict replace $good hold_slow -0.057] 3 0 {}]] 1
 check zero_floor [llength [eco_faults [dict replace $input setup_slow 0 hold_fast 0] [dict replace $good hold_fast -0.001] 0 0]] 1
+
+# Check the reading of an antenna report
+set report [file join [file dirname [info script]] .. build eco_wires_test_antennas.log]
+file mkdir [file dirname $report]
+set handle [open $report w]
+puts $handle "Net: net38203
+  Pin:   u_buffer/_6736_/C (sky130_fd_sc_hd__or4_1)
+    Layer: met1
+      Partial area ratio:   94.44
+      Required ratio:    0.00 (Gate area) 
+      Partial area ratio:  469.86
+      Required ratio:  400.00 (Side area) (VIOLATED)
+      Cumulative area ratio:  470.14
+      Required ratio:    0.00 (Cumulative side area) 
+"
+close $handle
+set pins [eco_antenna_pins $report 1]
+check antenna_pin [dict keys $pins] u_buffer/_6736_/C
+check antenna_factor [format %.3f [dict get $pins u_buffer/_6736_/C]] 1.175
+check antenna_count_short [catch {eco_antenna_pins $report 2}] 1
+set handle [open $report a]
+puts $handle "Net: net1
+  Pin:   _1_/A (sky130_fd_sc_hd__nand2_1)
+    Layer: met2
+      Required ratio:  400.00 (Side area) (VIOLATED)
+"
+close $handle
+check antenna_unread_ratio [catch {eco_antenna_pins $report 2}] 1
+file delete $report
 
 puts "$passed passed, $failed failed"
 if {$failed} {

@@ -210,6 +210,24 @@ $(FLOW_ECO_RESULT): $(FLOW_RESULTS)/5_3_fillcell.odb
 	  RSD_ECO_INPUT=$< RSD_ECO_OUTPUT=$@ RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc
 	test -s $@
 
+# Bad-input test of the trim's check in the post-route stage: with its target
+# 0.3 ns past the latest sink, the trim's chains delay the latest subtrees,
+# and the stage must stop before it routes. It runs in a work folder of its
+# own, so that the base's objects and logs stay as they are.
+FLOW_TRIM_TEST = $(FLOW_WORK)/trim-test
+.PHONY: trim-test
+trim-test: flow-views
+	test -s $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -rf $(FLOW_TRIM_TEST)
+	mkdir -p $(FLOW_TRIM_TEST)
+	set -o pipefail; if RSD_CLOCK_BALANCE_OFFSET=-0.3 $(FLOW_ORFS) WORK_HOME=$(FLOW_TRIM_TEST) run NUM_CORES=$(FLOW_ECO_CORES) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route RSD_ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb \
+	  RSD_ECO_OUTPUT=$(FLOW_TRIM_TEST)/5_4_eco_route.odb RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc 2>&1 | tee $(FLOW_TRIM_TEST)/stage.log; then \
+	  echo "trim-test: FAIL the stage passed with its target past the latest sink"; exit 1; fi
+	grep -q "the trim delayed the latest sink" $(FLOW_TRIM_TEST)/stage.log || \
+	  { echo "trim-test: FAIL the stage stopped, but not at the trim's check"; exit 1; }
+	@echo "trim-test: pass, the stage stopped at the trim's check"
+
 # Touch-up on the post-route stage's own extraction: setup and hold repair
 # where that stage's estimates of the clock nets that it split fell short.
 # Same thread count as the post-route stage.
