@@ -111,6 +111,16 @@ signoff: finish
 	$(MAKE) --no-print-directory figures VARIANT=eco || status=1; \
 	exit $$status
 
+# Release of both revisions in one command, from a clean checkout with an
+# empty build folder: the flows, each revision's sign-off record, figures,
+# release sign-off and hand-off views (scripts/release.sh). Every verdict and
+# figure is reported before it fails. RELEASE_RESUME=1 goes on from what the
+# build folder holds.
+RELEASE_RESUME ?= 0
+.PHONY: release
+release:
+	RELEASE_RESUME=$(RELEASE_RESUME) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh
+
 # Everything that CI runs
 ci:
 	bash .ci/run

@@ -107,6 +107,8 @@ matches with it), KLayout, and the sky130A PDK with its SRAM macros in
 | `make eco-rtl` | the ECO revision's RTL and bench, patched from `eco/` onto copies under `build/eco` |
 | `make eco-flow` | the ECO revision on the base's routed database: synthesis, patch, layout, repair, finish, then its own checks (every endpoint against the ECO synthesis, scan flush) |
 | `make signoff` | both revisions to GDS, `signoff run` and the figure scripts on each, the base's beside the ECO's flow (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_JOBS` sets the jobs of each run, 4 by default) |
+| `make release` | the release in one command, from a clean checkout with an empty build folder: both revisions to GDS, then on each `signoff run --record`, the figure scripts, `signoff run --release` (own `--out`) and the hand-off views; the base's beside the ECO's flow, at most two sign-off runs side by side at `-j 4`; reports every verdict and figure, then exits 1 if any step failed (`scripts/release.sh`, logs in `build/release`) |
+| `make trim-test` | the bad input of the post-route stage's trim: with its target past the latest sink, the stage must stop at its insertion check |
 | `make figures` | the figure scripts alone (`VARIANT=eco` for the ECO revision): utilization, cells, clock insertion and skew, idle power, scan flush, four-state reset simulation |
 | `make figure-tests` | the bad inputs on which each figure script must fail |
 | `make handoff` | the hand-off views of both revisions into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC, pin order, manifest), from their final databases |
