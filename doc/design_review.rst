@@ -9,8 +9,9 @@ was fixed in the plan, and the last column names the test or run of this
 project that covers it. A third review, of the designed clock tree, the ECO
 room and the planned size, added CR-1 to CR-8. A fourth review, of the tree
 that release 1.4 builds and of the ECO patch's clock leaves, added CR-9 and
-CR-11 to CR-14, and run r18's global-route database gave CR-10. The fix
-column says which of them are still open.
+CR-11 to CR-14, and run r18's global-route database gave CR-10. Tracing
+trial r22's antenna net (run r23) gave CR-15 and CR-16. The fix column says
+which of them are still open.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +233,10 @@ column says which of them are still open.
      - high
      - Open. A spanning tree over the routes round the macros for nets with
        few loads, so that no trunk is shared across a macro, and a check of
-       the limits after global route.
+       the limits after global route. No clock-tree-stage and global-route
+       trial of the fix was run for release 1.5 (trial r21 tried the
+       estimate alone and overloaded the branches), so the tree is as in
+       release 1.4.
      - run r18's global-route database (``clknet_trunk_buffer_2`` carries
        its latest sink)
    * - CR-10
@@ -242,9 +246,11 @@ column says which of them are still open.
        clkbuf_2 delay cell (0.353 ns) stands ahead of
        ``clkbuf_tap_buffer_40_clk``, below ``clknet_trunk_buffer_2``.
      - high
-     - Open. Balance on global-route parasitics after a global route of the
-       tree, or on the route-aware estimate.
-     - run r18's global-route database
+     - Open at the tree stage. The post-route stage trims the early
+       subtrees on its own extraction of the routed database (plan, Trim
+       of early subtrees), which takes up the error where it shows; the
+       tree itself is still balanced on placement parasitics.
+     - run r18's global-route database; the trim in run r24
    * - CR-11
      - The ECO patch's room test counts the keys of a leaf's record (four)
        rather than its registers, so no leaf is ever full: run r16's patch
@@ -272,7 +278,8 @@ column says which of them are still open.
        inside it, and five more cells 1.9 um.
      - low
      - Open. Snap the cell's outline, and check the tree cells against the
-       channel after legalization.
+       channel after legalization. No trial of the fix was run for release
+       1.5, so the tree is as in release 1.4.
      - run r17's tree stage
    * - CR-14
      - The derivation's figures do not match the tree as built. A gate
@@ -285,3 +292,23 @@ column says which of them are still open.
      - The plan now gives the tree as built and marks the skew rows that
        nothing holds.
      - plan, Clock tree and Derivation of the tree
+   * - CR-15
+     - The post-route stage and the touch-up passed with as many nets over
+       their antenna ratio as their input held, so trial r22 passed with
+       ``net38203`` left over, which the flow's routed input had carried.
+     - high
+     - Fixed in commit 1728f69: any net left over its antenna ratio fails
+       the stage.
+     - ``flow/eco_wires_test.tcl`` (case ``antennas_left_from_input``,
+       which the old check passed)
+   * - CR-16
+     - The antenna rounds only add diodes, and the router joins a new diode
+       to the net away from the pin's own metal island, so a pin can stay
+       over its ratio through every round: ``u_buffer/_6736_/C`` stayed at
+       469.86 against 400 with ten diodes, and after a full new route of
+       its net (run r23).
+     - medium
+     - Fixed in commit 1728f69: a pin over its ratio in two rounds running
+       has its cell resized to a size whose gate area covers the ratio.
+     - run r23's resize trial on r22's output; the post-route stage of run
+       r24

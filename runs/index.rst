@@ -301,6 +301,17 @@ are estimates.
      -
      -
      - r22-post-route-balancing-trial.rst
+   * - r23
+     - run r18's routed database and r22's output, antenna net traced; stage of commit 1728f69 (r23v)
+     - post-route stage and touch-up only; clk skew 0.643 ns
+     - +0.098 ns on the stage's extraction
+     -
+     - +0.065 ns at the fast corner
+     -
+     - 0 antenna nets (r23v)
+     -
+     -
+     - r23-antenna-net-trial.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in
