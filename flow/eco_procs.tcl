@@ -383,6 +383,7 @@ proc eco_gate_areas {} {
 }
 
 # Resize the cells of pins that stay over an antenna ratio
+# Each resized cell is a new cell, named after the old with _eco_antenna.
 # repair_antennas puts its diodes beside the gate, but the router joins them
 # to the net elsewhere, so the pin's own metal island stays as it was. On
 # run r22's database ten diodes on net38203 left u_buffer/_6736_/C (or4_1)
@@ -400,11 +401,15 @@ proc eco_antenna_resize {pins} {
   set cells_before [eco_cell_states $block]
   set pins_before [eco_net_states $block]
   set resized 0
+  set replaced [dict create]
   global_route -start_incremental
   dict for {pin factor} $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 $slash-1]]
     set terminal [string range $pin $slash+1 end]
+    if {$inst eq "NULL" && [dict exists $replaced [string range $pin 0 $slash-1]]} {
+      continue
+    }
     if {$inst eq "NULL"} {
       error "eco: no cell for antenna pin $pin"
     }
@@ -435,8 +440,25 @@ proc eco_antenna_resize {pins} {
       puts "eco: antenna pin $pin: no size of $stem has [format %.4f $need] um2 of gate area, diodes only"
       continue
     }
-    $inst swapMaster [$db findMaster $choice]
-    puts "eco: antenna pin $pin at [format %.2f $factor] of its ratio: [$inst getName] from $master to $choice"
+    # A new cell in place of the old, rather than swapMaster: in run r24 a
+    # swapped cell kept its old pin access, and the router joined its four
+    # inputs at the old cell's pins (four opens at sign-off).
+    set name [$inst getName]
+    set cell [odb::dbInst_create $block [$db findMaster $choice] ${name}_eco_antenna]
+    $cell setOrient [$inst getOrient]
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set mterm [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$cell findITerm $mterm] connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    dict set replaced $name 1
+    puts "eco: antenna pin $pin at [format %.2f $factor] of its ratio: $name ($master) replaced by [$cell getName] ($choice)"
     incr resized
   }
   if {$resized > 0} {

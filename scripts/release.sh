@@ -14,8 +14,9 @@
 # Every sign-off run has its own output folder, -j 4, and at most two run
 # side by side. The sign-off command refuses --record and --release in one
 # run, and a release run compares its figures with the record, so each
-# revision's release run follows its record run. A step whose inputs failed
-# is reported as not run. The script reports every verdict and figure, then
+# revision's release run follows its record run. A failed sign-off run does
+# not stop its revision's later steps; a failed flow does, and they are
+# reported as not run. The script reports every verdict and figure, then
 # exits 1 if any step failed or was not run.
 
 set -u
@@ -67,28 +68,23 @@ signoff_run() {
 }
 
 # Base chain after the base flow
+# A failed record run still leaves its extraction and constraints, so the
+# figures, the release run and the views still run and report; run r24's
+# script skipped them after its record failed, and left figures unreported.
 base_chain() {
-  if step base_record signoff_run signoff/rsd.toml --record; then
-    step base_figures make --no-print-directory figures VARIANT=base
-    step base_release signoff_run signoff/rsd.toml --release --out build/signoff/rsd-base-release
-    step base_handoff make --no-print-directory handoff-base
-  else
-    skip base_figures base_record
-    skip base_release base_record
-    skip base_handoff base_record
-  fi
+  step base_record signoff_run signoff/rsd.toml --record
+  step base_figures make --no-print-directory figures VARIANT=base
+  step base_release signoff_run signoff/rsd.toml --release --out build/signoff/rsd-base-release
+  step base_handoff make --no-print-directory handoff-base
 }
 
 # ECO chain after the ECO flow
 eco_chain() {
   if step eco_flow make --no-print-directory eco-flow; then
-    if step eco_record signoff_run signoff/rsd_eco.toml --record; then
-      step eco_figures make --no-print-directory figures VARIANT=eco
-      step eco_release signoff_run signoff/rsd_eco.toml --release --out build/signoff/rsd-eco-release
-      step eco_handoff make --no-print-directory handoff-eco
-    else
-      for name in eco_figures eco_release eco_handoff; do skip $name eco_record; done
-    fi
+    step eco_record signoff_run signoff/rsd_eco.toml --record
+    step eco_figures make --no-print-directory figures VARIANT=eco
+    step eco_release signoff_run signoff/rsd_eco.toml --release --out build/signoff/rsd-eco-release
+    step eco_handoff make --no-print-directory handoff-eco
   else
     for name in eco_record eco_figures eco_release eco_handoff; do skip $name eco_flow; done
   fi
