@@ -44,7 +44,9 @@ foreach key {setup_slow setup_fast hold_slow hold_fast} {
 if {[llength $short] == 0 && [dict get $input_state data_nets] == 0} {
   file copy -force $::env(RSD_ECO_INPUT) $::env(RSD_ECO_OUTPUT)
   eco_step "nothing short, wrote the input as $::env(RSD_ECO_OUTPUT)"
-  return
+  # The stage runs as a script of its own, where return stops with an error
+  # (run r24's ECO flow, the first whose repair left nothing short)
+  exit 0
 }
 puts "eco touch-up: short: $short, data nets over a limit: [dict get $input_state data_nets]"
 
