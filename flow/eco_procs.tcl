@@ -315,7 +315,10 @@ proc eco_route_antennas {prefix} {
     set pins [eco_antenna_pins $report $count]
     set stubborn [dict filter $pins script {pin factor} {dict exists $previous $pin}]
     set previous $pins
-    if {[dict size $stubborn] > 0} {
+    # Off unless RSD_ANTENNA_RESIZE is 1: on a copy of run r18's routed
+    # database (run r23w) the resized cell's input nets were left open, with
+    # a new cell as with swapMaster (design review CR-17)
+    if {[dict size $stubborn] > 0 && [info exists ::env(RSD_ANTENNA_RESIZE)] && $::env(RSD_ANTENNA_RESIZE) == 1} {
       eco_antenna_resize $stubborn
     }
     repair_antennas -ratio_margin 10

@@ -112,7 +112,13 @@ set clock_balance_offset [expr {[info exists ::env(RSD_CLOCK_BALANCE_OFFSET)] ? 
 set clock_balance_margin 0.10
 set clock_moves [dict create]
 set clock_delay_cells 0
-for {set round 1} {$round <= 2} {incr round} {
+# The trim is off unless RSD_CLOCK_TRIM is 1: with it, run r24's base met
+# skew (0.643 ns) but left a data net that only the antenna resize cleared,
+# and the resize left open nets (design review CR-17), so it is not yet
+# part of the flow.
+set clock_trim_rounds [expr {[info exists ::env(RSD_CLOCK_TRIM)] && $::env(RSD_CLOCK_TRIM) == 1 ? 2 : 0}]
+puts "eco clock: trim of early subtrees [expr {$clock_trim_rounds > 0 ? {on} : {off (RSD_CLOCK_TRIM=1 turns it on)}}]"
+for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   set cells [clock_delay_subtrees $round]
   set changed_nets [clock_read_kept $block $pins_before $::clock_moves]
   if {$cells == 0} {

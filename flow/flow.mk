@@ -220,7 +220,7 @@ trim-test: flow-views
 	test -s $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -rf $(FLOW_TRIM_TEST)
 	mkdir -p $(FLOW_TRIM_TEST)
-	set -o pipefail; if RSD_CLOCK_BALANCE_OFFSET=-0.3 $(FLOW_ORFS) WORK_HOME=$(FLOW_TRIM_TEST) run NUM_CORES=$(FLOW_ECO_CORES) \
+	set -o pipefail; if RSD_CLOCK_TRIM=1 RSD_CLOCK_BALANCE_OFFSET=-0.3 $(FLOW_ORFS) WORK_HOME=$(FLOW_TRIM_TEST) run NUM_CORES=$(FLOW_ECO_CORES) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route RSD_ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb \
 	  RSD_ECO_OUTPUT=$(FLOW_TRIM_TEST)/5_4_eco_route.odb RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc 2>&1 | tee $(FLOW_TRIM_TEST)/stage.log; then \
 	  echo "trim-test: FAIL the stage passed with its target past the latest sink"; exit 1; fi
