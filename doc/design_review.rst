@@ -10,7 +10,8 @@ project that covers it. A third review, of the designed clock tree, the ECO
 room and the planned size, added CR-1 to CR-8. A fourth review, of the tree
 that release 1.4 builds and of the ECO patch's clock leaves, added CR-9 and
 CR-11 to CR-14, and run r18's global-route database gave CR-10. Tracing
-trial r22's antenna net (run r23) gave CR-15 and CR-16. The fix column says
+trial r22's antenna net (run r23) gave CR-15 and CR-16, and run r24 gave
+CR-17 and CR-18. The fix column says
 which of them are still open.
 
 .. list-table::
@@ -246,10 +247,10 @@ which of them are still open.
        clkbuf_2 delay cell (0.353 ns) stands ahead of
        ``clkbuf_tap_buffer_40_clk``, below ``clknet_trunk_buffer_2``.
      - high
-     - Open at the tree stage. The post-route stage trims the early
-       subtrees on its own extraction of the routed database (plan, Trim
-       of early subtrees), which takes up the error where it shows; the
-       tree itself is still balanced on placement parasitics.
+     - Open. The post-route trim of early subtrees on the routed
+       extraction (plan, Trim of early subtrees) took skew to 0.643 ns in
+       run r24, but is off in the flow until CR-17 is solved; the tree
+       itself is still balanced on placement parasitics.
      - run r18's global-route database; the trim in run r24
    * - CR-11
      - The ECO patch's room test counts the keys of a leaf's record (four)
@@ -308,7 +309,31 @@ which of them are still open.
        469.86 against 400 with ten diodes, and after a full new route of
        its net (run r23).
      - medium
-     - Fixed in commit 1728f69: a pin over its ratio in two rounds running
-       has its cell resized to a size whose gate area covers the ratio.
+     - Open. Commit 1728f69 resized the cell of a pin over its ratio in two
+       rounds running, which cleared the net but left four open nets in run
+       r24 (CR-17); the resize is off by default.
      - run r23's resize trial on r22's output; the post-route stage of run
-       r24
+       r24 (cleared the net, but see CR-17); without the trim, diodes
+       alone cleared it in the fourth round (runs r18, r23u)
+   * - CR-17
+     - A cell resized by ``swapMaster`` between detailed routes keeps the old
+       cell's pin access: in run r24 the legalizer moved the wider or4_4 one
+       row up, and the router joined its four inputs where the or4_1's pins
+       had been, with no violation reported. Sign-off's routing, LVS and
+       parasitics checks failed on the four nets; the stage's own checks
+       (router violations, antennas, slacks) passed.
+     - high
+     - Open, cause not found. A new cell of the larger size in place of the
+       swap (commit fa046da) left the same four nets open on a copy of run
+       r18's routed database (run r23w, sign-off's routing and parasitics
+       checks). The resize is off unless ``RSD_ANTENNA_RESIZE=1``, and with
+       it the trim (``RSD_CLOCK_TRIM=1``), whose antenna net needs it.
+     - run r24's base sign-off; run r23w
+   * - CR-18
+     - The touch-up stage's early exit, for an input with no slack short and
+       no data net over a limit, used ``return`` at the top of a script,
+       which fails there. No run had reached it until run r24's ECO flow,
+       which stopped on it.
+     - medium
+     - Fixed after run r24: the stage ends with ``exit 0`` there.
+     - the touch-up rerun on run r24's ECO repair database

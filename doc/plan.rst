@@ -1274,6 +1274,11 @@ extraction, still misses of the own script.
 Trim of early subtrees
 ^^^^^^^^^^^^^^^^^^^^^^
 
+The trim is off in the flow unless ``RSD_CLOCK_TRIM=1`` is set: it met skew
+in run r24, but the data net that it left over its antenna ratio was
+cleared only by the antenna resize, which left four open nets (design
+review CR-17). What follows is the trim as built and judged.
+
 The tree's delay cells are chosen on placement parasitics (design review
 CR-10). Once routed, in run r18, the drain clock's and the ungated clock's
 early leaves came about 0.45 ns earlier than on the global route, while the
@@ -1357,7 +1362,11 @@ The figures follow from what the records measured:
 
 Trial r22 ran this on a copy of run r18's routed database: 13 cells, skew
 0.643 ns and insertion 3.474 ns on the stage's extraction, with one data
-net left over its antenna ratio; run r23 traced that net (its record).
+net left over its antenna ratio; run r23 traced that net (its record). Run
+r24 built the trim from a clean checkout: the same 13 cells, and on
+sign-off's slow extraction of its base ``clk`` skew 0.643 ns and insertion
+3.474 ns, but that base is not signed off (design review CR-17), and the
+trim is off until that is solved.
 
 The picture shows the trunk, branch and tap nets of run r18's tree stage as straight
 lines from driver to load over the macro outlines: ungated clock black, row

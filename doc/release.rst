@@ -109,6 +109,21 @@ root position with more margin, and trial r21's route-aware estimate moves
 the overload from trunks to branches. Design review CR-9, CR-10 and CR-13
 are open.
 
+Release 1.5, attempted
+----------------------
+
+Release 1.5 was to carry the post-route trim of early clock subtrees (plan,
+Trim of early subtrees), the antenna resize, the stricter antenna check of
+the post-route stages (design review CR-15, CR-16) and the one-command
+release (``make release``). Run r24 ran ``make release`` on a clean clone
+of commit 30bb798. Its base reached ``clk`` skew 0.643 ns and insertion
+3.474 ns on sign-off's slow extraction, but its ``signoff run --record``
+failed on four open nets that the antenna resize left at
+``u_buffer/_6736_`` (``runs/r24-release-attempt.rst``), so release 1.5 was
+not cut and this file still describes release 1.4. The cause of the opens
+was not found; the trim and the resize are off in the flow by default
+since, and no full release run has built the flow as it now stands.
+
 Mode select
 -----------
 

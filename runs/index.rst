@@ -312,6 +312,17 @@ are estimates.
      -
      -
      - r23-antenna-net-trial.rst
+   * - r24
+     - 30bb798, make release from a clean clone (trim in the post-route stage)
+     - GDS of both revisions; base sign-off FAIL (4 open nets from the antenna resize); clk skew 0.643 ns
+     - +0.096 ns (sign-off)
+     - 0
+     - +0.065 ns at the fast corner
+     -
+     - 0 router violations; 4 opens at sign-off
+     - 64,504 placed
+     -
+     - r24-release-attempt.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in

@@ -92,20 +92,22 @@ What changed in the flow
 - The stage and the touch-up now fail if any net is left over its antenna
   ratio; before, they passed with as many as their input held, which is how
   r22 passed with one.
+- Run r24 found that the resize leaves the resized cell's input nets open
+  (design review CR-17); the resize and the trim are off by default since.
 
 The stage as committed
 ----------------------
 
 Run r23v ran the stage as committed (commit 1728f69) on a copy of r18's
 routed database at six threads, then the touch-up. The antenna counts went
-7, 2, 2, 1, 0: in the second round ``u_buffer/_6736_`` was resized from
-or4_1 to or4_4 and ``net38203`` cleared; in the third a pin new to the list
-in the second round, ``u_buffer/g_macro[6].engine_mask[0]$_DFFE_PP_/D``
-(sedfxbp_1), stayed over, and since no size of sedfxbp has more gate area
-on D the stage left it to diodes, which cleared it in the fourth round. A
-pin over its ratio whose cell has no larger size is therefore left to
-diodes alone; the stage then fails rather than passes if the rounds run
-out.
+7, 2, 1, 1, 0: in the second round ``u_buffer/_6736_``, over since the first
+route, was resized from or4_1 to or4_4 and ``net38203`` cleared; the other
+net over after the first and second rounds,
+``u_buffer/g_macro[6].engine_mask[0]$_DFFE_PP_/D`` (sedfxbp_1), has no size
+of its cell with more gate area on D, so the stage left it to diodes, which
+cleared it in the fourth round. A pin over its ratio whose cell has no
+larger size is therefore left to diodes alone; the stage then fails rather
+than passes if the rounds run out.
 
 ::
 

@@ -22,27 +22,32 @@ the south edge (`make unit-image`).
 
 ## Status
 
-Release 1.4 is described in `doc/release.rst`. Both revisions are signed
-off: `signoff run` gives SIGNOFF PASS on the base and on the ECO revision,
-and so does `signoff run --release` on each. Both were built by run r18
-(`runs/r18-clock-tree-release.rst`) from one clean clone with an empty build
-folder (commit 90b7cb0, moved on to 7cfb74c before the ECO flow, a change to
-`eco/eco_patch.py` only). `make signoff` built both revisions; the sign-off
-command refuses `--record` and `--release` in one run, so the four sign-off
-runs were started by hand with the Makefile's commands, then `make handoff`.
+Release 1.4 is described in `doc/release.rst` and stays the release. Both
+revisions are signed off: `signoff run` gives SIGNOFF PASS on the base and
+on the ECO revision, and so does `signoff run --release` on each. Both were
+built by run r18 (`runs/r18-clock-tree-release.rst`) from one clean clone
+with an empty build folder (commit 90b7cb0, moved on to 7cfb74c before the
+ECO flow, a change to `eco/eco_patch.py` only).
 
 | Revision | `signoff run` | `signoff run --release` | Open |
 |---|---|---|---|
 | base | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | own script: clock skew |
 | ECO | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | own script: clock skew |
 
-Closed since release 1.3: `clk` insertion, now 3.474 ns against 3.5 ns with
-the tree of `flow/clock_trunk.tcl` (plan, sections Clock tree and
-Derivation of the tree), and the ECO patch's count of clock leaf sinks
-(design review CR-11). Skew fell from 1.226 to 0.763 ns and still misses
-0.7 ns. Trial r22 (`runs/r22-post-route-balancing-trial.rst`) took it to
-0.643 ns on r18's routed database by delay cells in the post-route stage,
-but left one antenna net, so that change is not in the flow.
+Release 1.5 was attempted in run r24 (`runs/r24-release-attempt.rst`) with
+the one command `make release` on a clean clone of commit 30bb798, and was
+not cut. The post-route stage now trims early clock subtrees on its own
+extraction (plan, Trim of early subtrees), which took `clk` skew to
+0.643 ns with insertion 3.474 ns on sign-off's slow extraction of r24's
+base. But with the trim one data net stays over its antenna ratio through
+the diode rounds, and the new antenna resize that cleared it left four nets
+open at `u_buffer/_6736_`: the base's `signoff run --record` failed on
+routing, LVS and parasitics, and the script reported every verdict and
+exited 1. The ECO flow stopped in its touch-up (a script fault, fixed).
+The cause of the opens was not found (design review CR-17), so the trim and
+the resize are off in the flow unless `RSD_CLOCK_TRIM=1` and
+`RSD_ANTENNA_RESIZE=1` are set, and no full `make release` has been run on
+the flow as it now stands.
 
 | Target | Limit | Base, r18 | ECO, r18 |
 |---|---|---|---|
@@ -67,9 +72,10 @@ but left one antenna net, so that change is not in the flow.
 
 Every figure comes from run r18, whose sign-off runs used signoff 1.6d at
 4 jobs. Power, IR drop and SRAM timing rest on the SRAM's typical-only model
-and are estimates. CI (`bash .ci/run`) passed on the CI service in 1,017 s
-on commit 90b7cb0; it was not run again for release 1.4. Coverage and
-mutants are those of the bench, which release 1.4 does not change.
+and are estimates. CI (`bash .ci/run`) passed, 14 steps, in 1,295 s on a
+clean clone of commit 30bb798 with an empty HOME, run on this machine
+beside run r24's detailed route. Coverage and mutants are those of the
+bench, which these commits do not change.
 
 The RTL was frozen at commit b5267b0 and changed twice since, each time for a
 setup miss of a sign-off report: the buffer gate's enable and the fill's claim
@@ -81,7 +87,10 @@ decoder frees a dropped SDS's reread entry in order from the head of its
 queue, not when the SDS is dropped as `doc/interface.rst` says, so a dropped
 SDS behind unacknowledged rereads holds its entry, and a full SDS after it
 waits at the input until those rereads are acknowledged. Both revisions
-keep the ID register value 0x52534401. The flow's global-route repair compares port
+keep the ID register value 0x52534401. The post-route stage's antenna rounds add only diodes (the resize is off),
+and the router can join a diode away from the pin's own metal island
+(design review CR-16); the stage now fails if five rounds leave any net
+over its ratio. The flow's global-route repair compares port
 registers with the mean of the port registers alone, not of all registers
 as sign-off does; the post-route stage corrects the port skew on the
 extraction instead.
