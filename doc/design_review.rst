@@ -327,7 +327,10 @@ which of them are still open.
        swap (commit fa046da) left the same four nets open on a copy of run
        r18's routed database (run r23w, sign-off's routing and parasitics
        checks). The resize is off unless ``RSD_ANTENNA_RESIZE=1``, and with
-       it the trim (``RSD_CLOCK_TRIM=1``), whose antenna net needs it.
+       it the trim (``RSD_CLOCK_TRIM=1``), whose antenna net needs it. Not
+       tested: the router may keep its own copy of the design between its
+       calls in one session, so that a cell moved between two detailed
+       routes is routed at its old place.
      - run r24's base sign-off; run r23w
    * - CR-18
      - The touch-up stage's early exit, for an input with no slack short and

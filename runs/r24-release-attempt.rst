@@ -139,7 +139,11 @@ Both new steps are therefore off by default since commit b915533:
 the trim with ``RSD_CLOCK_TRIM=1`` and the antenna resize with
 ``RSD_ANTENNA_RESIZE=1`` turn them on. With both off the post-route stage
 is release 1.4's, with its stricter antenna check; run r23x ran it on a
-copy of r18's routed database, and had not ended when this record was written.
+copy of r18's routed database at six threads (commit b915533): the trim
+off, antenna rounds 3, 2, 2, 1, 0 as in r18, no net left over its ratio,
+setup +0.112 ns and hold +0.065 ns, ``clk`` insertion 3.474 ns and earliest
+2.711 ns on its extraction, stage passed in 37.3 min. Its touch-up, the
+finish and sign-off were not run on it.
 
 Not met or not run
 ------------------
