@@ -396,8 +396,10 @@ proc eco_gate_areas {} {
 # proportion: each such cell takes the smallest size whose gate area covers
 # the pin's ratio with 15% to spare. The resized cells are legalized and
 # their nets routed globally again in an incremental route of their own.
-# Returns the cells resized.
-proc eco_antenna_resize {pins} {
+# With incremental 0 the caller's incremental route is open, and the
+# caller legalizes and unroutes (eco_input_antenna_resize). Returns the
+# cells resized.
+proc eco_antenna_resize {pins {incremental 1}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set areas [eco_gate_areas]
@@ -405,7 +407,10 @@ proc eco_antenna_resize {pins} {
   set pins_before [eco_net_states $block]
   set resized 0
   set replaced [dict create]
-  global_route -start_incremental
+  set ::eco_antenna_cells {}
+  if {$incremental} {
+    global_route -start_incremental
+  }
   dict for {pin factor} $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 $slash-1]]
@@ -461,14 +466,62 @@ proc eco_antenna_resize {pins} {
     }
     odb::dbInst_destroy $inst
     dict set replaced $name 1
+    lappend ::eco_antenna_cells [$cell getName]
     puts "eco: antenna pin $pin at [format %.2f $factor] of its ratio: $name ($master) replaced by [$cell getName] ($choice)"
     incr resized
   }
-  if {$resized > 0} {
-    eco_legalize $block $cells_before
-    eco_unroute $block $cells_before $pins_before
+  if {$incremental} {
+    if {$resized > 0} {
+      eco_legalize $block $cells_before
+      eco_unroute $block $cells_before $pins_before
+    }
+    global_route -end_incremental
   }
-  global_route -end_incremental
+  return $resized
+}
+
+# Resize the cells of the input's pins that diodes left over their ratio
+# A pin over its ratio in the routed input whose net already carries a
+# diode was left so by the flow's own antenna repair; more diodes did not
+# clear such a pin in the post-route stage of runs r22 and r23
+# (net38203). Its cell is resized here, inside the stage's incremental
+# global route and before the stage's first detailed route in this
+# session. Resized later, between detailed routes of one session, the
+# cell's input nets were routed to the old cell's pins (runs r23w and r24,
+# design review CR-17): the router keeps its own copy of the design from
+# its first call. The new cells are kept from repair until the stage
+# legalizes and unroutes all its changes. Returns the cells resized.
+proc eco_input_antenna_resize {report count} {
+  if {$count == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set pins [dict create]
+  dict for {pin factor} [eco_antenna_pins $report $count] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for antenna pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin $slash+1 end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: antenna pin $pin has no net"
+    }
+    set diodes 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[string match *diode* [[[$other getInst] getMaster] getName]]} {
+        incr diodes
+      }
+    }
+    puts "eco: input antenna pin $pin at [format %.2f $factor] of its ratio, $diodes diodes on [[$iterm getNet] getName]"
+    if {$diodes > 0} {
+      dict set pins $pin $factor
+    }
+  }
+  set resized [eco_antenna_resize $pins 0]
+  foreach name $::eco_antenna_cells {
+    [$block findInst $name] setDoNotTouch 1
+  }
   return $resized
 }
 

@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 set input_state [eco_state "before repair"]
 
 # Count the router's antenna violations, which the stage must not add to
-dict set input_state antennas [check_antennas]
+dict set input_state antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_input.log]
 file copy -force $::env(REPORTS_DIR)/5_4_eco_limits.rpt $::env(REPORTS_DIR)/5_4_eco_limits_before.rpt
 
 # Measure the clock tree on the extraction
@@ -72,6 +72,17 @@ estimate_parasitics -global_routing
 eco_read_parasitics $::env(OBJECTS_DIR)/5_4_eco_before
 eco_step "estimates from the global route"
 
+# Resize the cells of input pins that diodes left over their antenna ratio
+# Before the stage's first detailed route, since the router keeps its own
+# copy of the design from its first call (eco_input_antenna_resize). On by
+# default; RSD_INPUT_ANTENNA_RESIZE=0 turns it off.
+set input_resized 0
+set ::eco_antenna_cells {}
+if {![info exists ::env(RSD_INPUT_ANTENNA_RESIZE)] || $::env(RSD_INPUT_ANTENNA_RESIZE) != 0} {
+  set input_resized [eco_input_antenna_resize $::env(REPORTS_DIR)/5_4_eco_antennas_input.log [dict get $input_state antennas]]
+}
+eco_step "resized $input_resized cells of input antenna pins"
+
 # Buffer the clock nets over the limit and delay early port registers
 # Data repair then sees the new clock arrivals. A buffer on a macro could be
 # placed far from its route, so points on the macros are skipped.
@@ -112,12 +123,13 @@ set clock_balance_offset [expr {[info exists ::env(RSD_CLOCK_BALANCE_OFFSET)] ? 
 set clock_balance_margin 0.10
 set clock_moves [dict create]
 set clock_delay_cells 0
-# The trim is off unless RSD_CLOCK_TRIM is 1: with it, run r24's base met
-# skew (0.643 ns) but left a data net that only the antenna resize cleared,
-# and the resize left open nets (design review CR-17), so it is not yet
-# part of the flow.
-set clock_trim_rounds [expr {[info exists ::env(RSD_CLOCK_TRIM)] && $::env(RSD_CLOCK_TRIM) == 1 ? 2 : 0}]
-puts "eco clock: trim of early subtrees [expr {$clock_trim_rounds > 0 ? {on} : {off (RSD_CLOCK_TRIM=1 turns it on)}}]"
+# The trim is on unless RSD_CLOCK_TRIM is 0. Run r24's base met skew with
+# it (0.643 ns) but left a data net that only an antenna resize cleared,
+# and the resize between detailed routes left open nets (design review
+# CR-17); the input's pins are now resized before the first detailed route
+# (eco_input_antenna_resize).
+set clock_trim_rounds [expr {[info exists ::env(RSD_CLOCK_TRIM)] && $::env(RSD_CLOCK_TRIM) == 0 ? 0 : 2}]
+puts "eco clock: trim of early subtrees [expr {$clock_trim_rounds > 0 ? {on (RSD_CLOCK_TRIM=0 turns it off)} : {off}}]"
 for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   set cells [clock_delay_subtrees $round]
   set changed_nets [clock_read_kept $block $pins_before $::clock_moves]
@@ -161,6 +173,9 @@ eco_state "after hold repair"
 eco_step "repaired"
 
 # Legalize the changed cells and route their nets again
+foreach name $::eco_antenna_cells {
+  [$block findInst $name] setDoNotTouch 0
+}
 eco_legalize $block $before
 eco_unroute $block $before $pins_before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
