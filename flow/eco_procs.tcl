@@ -385,6 +385,36 @@ proc eco_gate_areas {} {
   return $table
 }
 
+# Return the smallest size of a pin's cell whose gate area covers its ratio
+# The size's gate area on the pin must cover the pin's ratio factor with 15%
+# to spare. Returns "" where no size of the cell's function has it.
+proc eco_antenna_size {pin master terminal factor} {
+  set areas [eco_gate_areas]
+  set db [ord::get_db]
+  if {![dict exists $areas $master $terminal] || ![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+    puts "eco: antenna pin $pin: no gate area or size for $master, diodes only"
+    return ""
+  }
+  set need [expr {[dict get $areas $master $terminal] * $factor * 1.15}]
+  foreach candidate [lsort -integer [lmap name [dict keys $areas] {
+      if {![regexp "^[string map {. \\.} $stem]_(\[0-9\]+)\$" $name -> n] || $n <= $size} continue
+      set n}]] {
+    set name ${stem}_$candidate
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [dict exists $areas $name $terminal] && [dict get $areas $name $terminal] >= $need
+        && [$db findMaster $name] ne "NULL"} {
+      return $name
+    }
+  }
+  puts "eco: antenna pin $pin: no size of $stem has [format %.4f $need] um2 of gate area, diodes only"
+  return ""
+}
+
 # Resize the cells of pins that stay over an antenna ratio
 # Each resized cell is a new cell, named after the old with _eco_antenna.
 # repair_antennas puts its diodes beside the gate, but the router joins them
@@ -396,10 +426,8 @@ proc eco_gate_areas {} {
 # proportion: each such cell takes the smallest size whose gate area covers
 # the pin's ratio with 15% to spare. The resized cells are legalized and
 # their nets routed globally again in an incremental route of their own.
-# With incremental 0 the caller's incremental route is open, and the
-# caller legalizes and unroutes (eco_input_antenna_resize). Returns the
-# cells resized.
-proc eco_antenna_resize {pins {incremental 1}} {
+# Returns the cells resized.
+proc eco_antenna_resize {pins} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set areas [eco_gate_areas]
@@ -407,10 +435,7 @@ proc eco_antenna_resize {pins {incremental 1}} {
   set pins_before [eco_net_states $block]
   set resized 0
   set replaced [dict create]
-  set ::eco_antenna_cells {}
-  if {$incremental} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
   dict for {pin factor} $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 $slash-1]]
@@ -422,30 +447,8 @@ proc eco_antenna_resize {pins {incremental 1}} {
       error "eco: no cell for antenna pin $pin"
     }
     set master [[$inst getMaster] getName]
-    if {![dict exists $areas $master $terminal] || ![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
-      puts "eco: antenna pin $pin: no gate area or size for $master, diodes only"
-      continue
-    }
-    set need [expr {[dict get $areas $master $terminal] * $factor * 1.15}]
-    set choice ""
-    foreach candidate [lsort -integer [lmap name [dict keys $areas] {
-        if {![regexp "^[string map {. \\.} $stem]_(\[0-9\]+)\$" $name -> n] || $n <= $size} continue
-        set n}]] {
-      set name ${stem}_$candidate
-      set barred 0
-      foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name]} {
-          set barred 1
-        }
-      }
-      if {!$barred && [dict exists $areas $name $terminal] && [dict get $areas $name $terminal] >= $need
-          && [$db findMaster $name] ne "NULL"} {
-        set choice $name
-        break
-      }
-    }
+    set choice [eco_antenna_size $pin $master $terminal $factor]
     if {$choice eq ""} {
-      puts "eco: antenna pin $pin: no size of $stem has [format %.4f $need] um2 of gate area, diodes only"
       continue
     }
     # A new cell in place of the old, rather than swapMaster: in run r24 a
@@ -466,17 +469,14 @@ proc eco_antenna_resize {pins {incremental 1}} {
     }
     odb::dbInst_destroy $inst
     dict set replaced $name 1
-    lappend ::eco_antenna_cells [$cell getName]
     puts "eco: antenna pin $pin at [format %.2f $factor] of its ratio: $name ($master) replaced by [$cell getName] ($choice)"
     incr resized
   }
-  if {$incremental} {
-    if {$resized > 0} {
-      eco_legalize $block $cells_before
-      eco_unroute $block $cells_before $pins_before
-    }
-    global_route -end_incremental
+  if {$resized > 0} {
+    eco_legalize $block $cells_before
+    eco_unroute $block $cells_before $pins_before
   }
+  global_route -end_incremental
   return $resized
 }
 
@@ -484,26 +484,29 @@ proc eco_antenna_resize {pins {incremental 1}} {
 # A pin over its ratio in the routed input whose net already carries a
 # diode was left so by the flow's own antenna repair; more diodes did not
 # clear such a pin in the post-route stage of runs r22 and r23
-# (net38203). Its cell is resized here, inside the stage's incremental
-# global route and before the stage's first detailed route in this
-# session. Resized later, between detailed routes of one session, the
-# cell's input nets were routed to the old cell's pins (runs r23w and r24,
-# design review CR-17): the router keeps its own copy of the design from
-# its first call. The new cells are kept from repair until the stage
-# legalizes and unroutes all its changes. Returns the cells resized.
+# (net38203). Its cell takes a larger size by replace_cell, as the clock
+# drivers do, before the stage's estimates and incremental global route
+# (a cell resized after them stopped a later insert_buffer with EST-0104
+# in run r26), and before any detailed route in this session: resized
+# between detailed routes of one session, the cell's input nets were
+# routed to the old pins (runs r23w and r24, design review CR-17), since
+# the router keeps its own copy of the design from its first call. The
+# stage legalizes the cell with its other changes and routes its nets
+# again. Returns the cells resized.
 proc eco_input_antenna_resize {report count} {
   if {$count == 0} {
     return 0
   }
   set block [ord::get_db_block]
-  set pins [dict create]
+  set resized 0
   dict for {pin factor} [eco_antenna_pins $report $count] {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 $slash-1]]
     if {$inst eq "NULL"} {
       error "eco: no cell for antenna pin $pin"
     }
-    set iterm [$inst findITerm [string range $pin $slash+1 end]]
+    set terminal [string range $pin $slash+1 end]
+    set iterm [$inst findITerm $terminal]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: antenna pin $pin has no net"
     }
@@ -514,13 +517,24 @@ proc eco_input_antenna_resize {report count} {
       }
     }
     puts "eco: input antenna pin $pin at [format %.2f $factor] of its ratio, $diodes diodes on [[$iterm getNet] getName]"
-    if {$diodes > 0} {
-      dict set pins $pin $factor
+    if {$diodes == 0} {
+      continue
     }
-  }
-  set resized [eco_antenna_resize $pins 0]
-  foreach name $::eco_antenna_cells {
-    [$block findInst $name] setDoNotTouch 1
+    set master [[$inst getMaster] getName]
+    set choice [eco_antenna_size $pin $master $terminal $factor]
+    if {$choice eq ""} {
+      continue
+    }
+    set cells [get_cells [$inst getName]]
+    if {[llength $cells] != 1} {
+      error "eco: antenna pin $pin: [llength $cells] cells found for [$inst getName]"
+    }
+    replace_cell $cells $choice
+    if {[[$inst getMaster] getName] ne $choice} {
+      error "eco: antenna pin $pin: [$inst getName] is still [[$inst getMaster] getName]"
+    }
+    puts "eco: antenna pin $pin: [$inst getName] from $master to $choice"
+    incr resized
   }
   return $resized
 }

@@ -59,6 +59,16 @@ check_placement
 # waiting for new estimates, and a later insert_buffer then stops (EST-0104).
 set resized [clock_resize_drivers]
 
+# Resize the cells of input pins that diodes left over their antenna ratio
+# Before the estimates, as the clock drivers, and before the stage's first
+# detailed route (eco_input_antenna_resize). On unless
+# RSD_INPUT_ANTENNA_RESIZE is 0.
+set input_resized 0
+if {![info exists ::env(RSD_INPUT_ANTENNA_RESIZE)] || $::env(RSD_INPUT_ANTENNA_RESIZE) != 0} {
+  set input_resized [eco_input_antenna_resize $::env(REPORTS_DIR)/5_4_eco_antennas_input.log [dict get $input_state antennas]]
+}
+eco_step "resized $input_resized cells of input antenna pins"
+
 # Estimate changed nets from the incremental global route
 # Repair re-estimates each net that it changes from the source of the last
 # estimate. With the extraction alone as source, a new net had no wire at all
@@ -71,17 +81,6 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 eco_read_parasitics $::env(OBJECTS_DIR)/5_4_eco_before
 eco_step "estimates from the global route"
-
-# Resize the cells of input pins that diodes left over their antenna ratio
-# Before the stage's first detailed route, since the router keeps its own
-# copy of the design from its first call (eco_input_antenna_resize). On by
-# default; RSD_INPUT_ANTENNA_RESIZE=0 turns it off.
-set input_resized 0
-set ::eco_antenna_cells {}
-if {![info exists ::env(RSD_INPUT_ANTENNA_RESIZE)] || $::env(RSD_INPUT_ANTENNA_RESIZE) != 0} {
-  set input_resized [eco_input_antenna_resize $::env(REPORTS_DIR)/5_4_eco_antennas_input.log [dict get $input_state antennas]]
-}
-eco_step "resized $input_resized cells of input antenna pins"
 
 # Buffer the clock nets over the limit and delay early port registers
 # Data repair then sees the new clock arrivals. A buffer on a macro could be
@@ -173,9 +172,6 @@ eco_state "after hold repair"
 eco_step "repaired"
 
 # Legalize the changed cells and route their nets again
-foreach name $::eco_antenna_cells {
-  [$block findInst $name] setDoNotTouch 0
-}
 eco_legalize $block $before
 eco_unroute $block $before $pins_before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
