@@ -11,7 +11,8 @@ room and the planned size, added CR-1 to CR-8. A fourth review, of the tree
 that release 1.4 builds and of the ECO patch's clock leaves, added CR-9 and
 CR-11 to CR-14, and run r18's global-route database gave CR-10. Tracing
 trial r22's antenna net (run r23) gave CR-15 and CR-16, and run r24 gave
-CR-17 and CR-18. The fix column says
+CR-17 and CR-18; runs r26 and r27 changed CR-10, CR-16 and CR-17. The
+fix column says
 which of them are still open.
 
 .. list-table::
@@ -309,12 +310,18 @@ which of them are still open.
        469.86 against 400 with ten diodes, and after a full new route of
        its net (run r23).
      - medium
-     - Open. Commit 1728f69 resized the cell of a pin over its ratio in two
-       rounds running, which cleared the net but left four open nets in run
-       r24 (CR-17); the resize is off by default.
-     - run r23's resize trial on r22's output; the post-route stage of run
-       r24 (cleared the net, but see CR-17); without the trim, diodes
-       alone cleared it in the fourth round (runs r18, r23u)
+     - Fixed in commit f7cbffb for pins that the stage's routed input
+       already holds over their ratio with a diode on the net: the stage
+       gives such a cell the smallest larger size whose gate area covers
+       the ratio with 15% to spare, before its first detailed route
+       (``eco_input_antenna_resize``). In run r24 and trial r26t that is
+       ``u_buffer/_6736_`` (or4_1 to or4_4); ``patch_value[69]``'s scan
+       flop has no larger size and keeps its diodes. A pin that a later
+       round leaves over its ratio still gets diodes only: the resize
+       between rounds (``RSD_ANTENNA_RESIZE=1``) stays off (CR-17).
+     - trial r26t (no net over its ratio after four rounds, with the trim);
+       run r23's resize trial on r22's output; without the trim, diodes
+       alone cleared it in the fourth round (runs r18, r23u, r25)
    * - CR-17
      - A cell resized by ``swapMaster`` between detailed routes keeps the old
        cell's pin access: in run r24 the legalizer moved the wider or4_4 one
@@ -323,15 +330,23 @@ which of them are still open.
        parasitics checks failed on the four nets; the stage's own checks
        (router violations, antennas, slacks) passed.
      - high
-     - Open, cause not found. A new cell of the larger size in place of the
-       swap (commit fa046da) left the same four nets open on a copy of run
-       r18's routed database (run r23w, sign-off's routing and parasitics
-       checks). The resize is off unless ``RSD_ANTENNA_RESIZE=1``, and with
-       it the trim (``RSD_CLOCK_TRIM=1``), whose antenna net needs it. Not
-       tested: the router may keep its own copy of the design between its
-       calls in one session, so that a cell moved between two detailed
-       routes is routed at its old place.
-     - run r24's base sign-off; run r23w
+     - Avoided, not cured. A new cell of the larger size in place of the
+       swap (commit fa046da) left the same four nets open (run r23w). The
+       resize of the stage's input pins (CR-16) now runs before the
+       stage's estimates and before any detailed route of the session
+       (commit f7cbffb; a first try after the estimates, commit a615776,
+       stopped run r26 with EST-0104 at the next clock buffer). With it,
+       trial r26t on r26's routed input legalized the or4_4 with the stage's
+       other 55 changed cells, unrouted its five nets with the rest, and
+       sign-off's routing, parasitics and LVS checks passed on the result.
+       That agrees with the cause given before, the router keeping its own
+       copy of the design from its first call in a session, but does not
+       prove it: the resize between two detailed routes was not run again,
+       and it stays off unless ``RSD_ANTENNA_RESIZE=1``. The stage's own
+       checks still do not look for open nets; sign-off's routing and LVS
+       checks do.
+     - run r24's base sign-off; run r23w; trial r26t (sign-off's routing,
+       parasitics and LVS checks)
    * - CR-18
      - The touch-up stage's early exit, for an input with no slack short and
        no data net over a limit, used ``return`` at the top of a script,

@@ -1274,10 +1274,14 @@ extraction, still misses of the own script.
 Trim of early subtrees
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The trim is off in the flow unless ``RSD_CLOCK_TRIM=1`` is set: it met skew
-in run r24, but the data net that it left over its antenna ratio was
-cleared only by the antenna resize, which left four open nets (design
-review CR-17). What follows is the trim as built and judged.
+The trim is on in the flow since commit a615776 (``RSD_CLOCK_TRIM=0``
+turns it off). It met skew in run r24, but left a data net over its
+antenna ratio that only an antenna resize cleared, and that resize, run
+between two detailed routes, left four open nets (design review CR-17).
+The stage now resizes such a pin's cell before its first detailed route
+(design review CR-16), and trial r26t on the routed input of the flow at
+commit f7cbffb passed sign-off's routing, parasitics and LVS checks with
+the trim, at a ``clk`` skew of 0.643 ns on sign-off's slow extraction.
 
 The tree's delay cells are chosen on placement parasitics (design review
 CR-10). Once routed, in run r18, the drain clock's and the ungated clock's

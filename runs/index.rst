@@ -323,9 +323,32 @@ are estimates.
      - 64,504 placed
      -
      - r24-release-attempt.rst
+   * - r25
+     - 440c4cc, make release from a clean clone (trim off)
+     - both revisions signed off (record and release runs); clk skew 0.763 ns, as r18
+     - +0.109 ns (sign-off)
+     - 0
+     - +0.065 ns at the fast corner
+     -
+     - 0 markers
+     - 64,486 (ECO 64,719)
+     -
+     - r25-one-command-release.rst
+   * - r26
+     - a615776, make release from a clean clone (trim, input antenna resize)
+     - post-route stage stopped (EST-0104); trial r26t of f7cbffb's stage on its routed input: sign-off routing, parasitics, LVS pass, clk skew 0.643 ns
+     - +0.097 ns on the stage's extraction (r26t)
+     - 0
+     - +0.065 ns at the fast corner (r26t)
+     -
+     - 0 router violations (r26t)
+     -
+     -
+     - r26-input-antenna-resize.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in
 r10-repair-at-global-route.rst, r11-designed-clock-tree.rst,
 r12-post-route-repair.rst, r13-release.rst, r14-clock-repair.rst,
-r15-touch-up.rst, r16-eco-release.rst and r18-clock-tree-release.rst.
+r15-touch-up.rst, r16-eco-release.rst, r18-clock-tree-release.rst and
+r25-one-command-release.rst.

@@ -34,20 +34,26 @@ ECO flow, a change to `eco/eco_patch.py` only).
 | base | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | own script: clock skew |
 | ECO | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | own script: clock skew |
 
-Release 1.5 was attempted in run r24 (`runs/r24-release-attempt.rst`) with
-the one command `make release` on a clean clone of commit 30bb798, and was
-not cut. The post-route stage now trims early clock subtrees on its own
-extraction (plan, Trim of early subtrees), which took `clk` skew to
-0.643 ns with insertion 3.474 ns on sign-off's slow extraction of r24's
-base. But with the trim one data net stays over its antenna ratio through
-the diode rounds, and the new antenna resize that cleared it left four nets
-open at `u_buffer/_6736_`: the base's `signoff run --record` failed on
-routing, LVS and parasitics, and the script reported every verdict and
-exited 1. The ECO flow stopped in its touch-up (a script fault, fixed).
-The cause of the opens was not found (design review CR-17), so the trim and
-the resize are off in the flow unless `RSD_CLOCK_TRIM=1` and
-`RSD_ANTENNA_RESIZE=1` are set, and no full `make release` has been run on
-the flow as it now stands.
+Run r25 (`runs/r25-one-command-release.rst`) built and signed off both
+revisions with the one command `make release`, from a clean clone of
+commit 440c4cc with an empty build folder, moved to no other commit:
+SIGNOFF PASS on each revision with `--record` and with `--release`. It
+repeated run r18 to the last digit of every sign-off figure, with the trim
+off, so `clk` skew is still 0.763 ns and the script exited 1 on that
+figure. Release 1.5 was attempted in run r24 (`runs/r24-release-attempt.rst`)
+with the trim and was not cut: its antenna resize left four open nets
+(design review CR-17).
+
+Since commit a615776 the post-route stage trims the early clock subtrees by
+default (plan, Trim of early subtrees), and since commit f7cbffb it resizes
+the cell of an antenna pin that its routed input holds over the ratio
+before its first detailed route, which avoids those opens (design review
+CR-16, CR-17). Trial r26t (`runs/r26-input-antenna-resize.rst`) ran that
+stage on the routed input of the flow: sign-off's routing, parasitics and
+LVS checks passed, and `make clock-tree` read `clk` insertion 3.474 ns and
+skew 0.643 ns on sign-off's slow extraction. Run r27, `make release` on a
+clean clone of commit f7cbffb, builds both revisions with it; until it is
+recorded, the figures below are release 1.4's (r18, which r25 repeated).
 
 | Target | Limit | Base, r18 | ECO, r18 |
 |---|---|---|---|
@@ -72,9 +78,9 @@ the flow as it now stands.
 
 Every figure comes from run r18, whose sign-off runs used signoff 1.6d at
 4 jobs. Power, IR drop and SRAM timing rest on the SRAM's typical-only model
-and are estimates. CI (`bash .ci/run`) passed, 14 steps, in 1,295 s on a
-clean clone of commit 30bb798 with an empty HOME, run on this machine
-beside run r24's detailed route. Coverage and mutants are those of the
+and are estimates. CI (`bash .ci/run`) passed, 14 steps, in 1,155 s on a
+clean clone of commit f7cbffb with an empty HOME, and in 1,353 s on one of
+commit 440c4cc, each run on this machine beside runs r25 to r27. Coverage and mutants are those of the
 bench, which these commits do not change.
 
 The RTL was frozen at commit b5267b0 and changed twice since, each time for a
@@ -87,10 +93,12 @@ decoder frees a dropped SDS's reread entry in order from the head of its
 queue, not when the SDS is dropped as `doc/interface.rst` says, so a dropped
 SDS behind unacknowledged rereads holds its entry, and a full SDS after it
 waits at the input until those rereads are acknowledged. Both revisions
-keep the ID register value 0x52534401. The post-route stage's antenna rounds add only diodes (the resize is off),
-and the router can join a diode away from the pin's own metal island
-(design review CR-16); the stage now fails if five rounds leave any net
-over its ratio. The flow's global-route repair compares port
+keep the ID register value 0x52534401. A pin that the post-route stage's
+own detailed routes leave over its antenna ratio gets only diodes, and the
+router can join a diode away from the pin's own metal island; only pins
+that the stage's input holds over their ratio are resized (design review
+CR-16, CR-17). The stage fails if five rounds leave any net over its
+ratio, and its own checks look for no open net (sign-off's do). The flow's global-route repair compares port
 registers with the mean of the port registers alone, not of all registers
 as sign-off does; the post-route stage corrects the port skew on the
 extraction instead.
