@@ -12,7 +12,7 @@ and counts them on APB.
 
 ![Units of the routed block](doc/images/units.png)
 
-The picture shows the base's routed database of run r18 (commit 7cfb74c)
+The picture shows the base's routed database of run r27 (commit f7cbffb)
 with its units by colour: the three macro rows, the row path in the north,
 the column solver and register file in the north-east, most of the column
 lanes' cells in the west zone (run r20 measured them fenced in the east and
