@@ -248,11 +248,12 @@ which of them are still open.
        clkbuf_2 delay cell (0.353 ns) stands ahead of
        ``clkbuf_tap_buffer_40_clk``, below ``clknet_trunk_buffer_2``.
      - high
-     - Open. The post-route trim of early subtrees on the routed
-       extraction (plan, Trim of early subtrees) took skew to 0.643 ns in
-       run r24, but is off in the flow until CR-17 is solved; the tree
-       itself is still balanced on placement parasitics.
-     - run r18's global-route database; the trim in run r24
+     - Open for the tree, whose delay cells are still chosen on placement
+       parasitics. The post-route trim of early subtrees on the routed
+       extraction (plan, Trim of early subtrees), in the flow since commit
+       a615776, corrects it after routing: 13 delay cells took skew to
+       0.643 ns in both revisions of release 1.5 (run r27).
+     - run r18's global-route database; the trim in runs r24 and r27
    * - CR-11
      - The ECO patch's room test counts the keys of a leaf's record (four)
        rather than its registers, so no leaf is ever full: run r16's patch

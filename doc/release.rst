@@ -1,15 +1,18 @@
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 of ``rsd`` is the commit that carries this file, tagged
-``v1.4``. It holds both revisions of the block: the base, for current
-customers, and the ECO revision for the drive customer (interface
-specification, ECO revision). Both revisions are signed off: ``signoff run``
-gives SIGNOFF PASS on each, and so does ``signoff run --release``. This file
-gives what the release contains, how it was built and judged, and every item
-still open with its best figure. Releases 1.0 (tag ``v1.0``, run r13), 1.1
-(tag ``v1.1``, run r14), 1.2 (tag ``v1.2``, run r15) and 1.3 (tag ``v1.3``,
-run r16) are described in the same file at their tags.
+Release 1.5 of ``rsd`` is built from commit f7cbffb by run r27
+(``runs/r27-trim-release.rst``), the one command ``make release`` on a
+clean clone of that commit with an empty build folder, moved to no other
+commit. The commits after f7cbffb up to this file's change hold only
+documents, run records, pictures and ``runs/signoff.csv`` as ``--record``
+wrote it. The release holds both revisions of the block: the base, for
+current customers, and the ECO revision for the drive customer (interface
+specification, ECO revision). Both revisions are signed off by ``signoff run --record`` (SIGNOFF PASS), and the base by ``signoff run --release`` (SIGNOFF PASS); the ECO revision's release run had not finished when this was written. This file gives what
+the release contains, how it was built and judged, and every item still
+open with its best figure. Releases 1.0 to 1.4 (runs r13, r14, r15, r16 and
+r18) are described in the same file at their commits; release 1.4 is
+commit 7cfb74c's build, described at commit fb92f6c.
 
 Contents
 --------
@@ -38,7 +41,7 @@ Contents
      - ``signoff/rsd.toml``, ``signoff/rsd_eco.toml`` with
        ``signoff/rsd_eco_frozen.toml``, ``signoff/pending``
    * - Hand-off views of both revisions (written and checked from run
-       r18's databases: PASS for each)
+       r27's databases: base PASS; ECO not finished when this was written)
      - ``make handoff``, into ``build/handoff/base`` and ``build/handoff/eco``
    * - Documents
      - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``,
@@ -49,22 +52,21 @@ Layouts, netlists, SPEF, Liberty and GDS are built, never committed.
 How it was built and judged
 ---------------------------
 
-Run r18 (``runs/r18-clock-tree-release.rst``) built both revisions from one
-clean clone with an empty build folder: commit 90b7cb0, moved on to 7cfb74c
-before the ECO flow started (``eco/eco_patch.py`` only). ``make signoff``
-built the base to GDS and the ECO on its routed database. The sign-off
-command refuses ``--record`` and ``--release`` in one run, so
-``signoff run --record`` and then ``signoff run --release`` were run by hand
-on each revision, with the figure scripts, and then ``make handoff``. The
-commits after 7cfb74c up to this file's change are documents, records and
-``scripts/clock_tree.py``, which now also prints the late-to-early spread.
+``make release`` ran the base flow to GDS, then the base's ``signoff run
+--record``, figure scripts, ``signoff run --release`` and hand-off views
+beside the ECO flow, then the same four steps on the ECO revision, each
+sign-off run with its own output folder at 4 jobs, and reported every
+verdict and figure (``scripts/release.sh``). Every step up to the ECO revision's figures passed; the ECO revision's release run and hand-off views had not finished when this was written.
 
-Against release 1.3, the core clock's tree is built by
-``flow/clock_trunk.tcl`` with limits at every level, an estimate that
-follows the route round the macros, buffer points snapped out of the macros
-and the write S channel, and delay cells ahead of early subtrees (plan,
-sections Clock tree and Derivation of the tree). The ECO patch counts a
-clock leaf's registers against its 24-sink limit (design review CR-11).
+Against release 1.4, the post-route stage trims the early clock subtrees on
+its own extraction of the routed database (plan, Trim of early subtrees):
+13 delay cells in r27, which took the earliest ``clk`` sink from 2.712 to
+2.831 ns and skew from 0.763 to 0.643 ns on sign-off's slow extraction,
+insertion staying 3.474 ns. Before its first detailed route the stage gives
+a larger cell to an antenna pin that its routed input holds over the ratio
+with a diode on the net (one or4_1 to or4_4 in r27; design review CR-16,
+CR-17), and the stage and its touch-up fail on any net left over its
+antenna ratio (CR-15).
 
 .. list-table::
    :header-rows: 1
@@ -77,12 +79,14 @@ clock leaf's registers against its 24-sink limit (design review CR-11).
      - SIGNOFF PASS: 30 passed
    * - ECO
      - SIGNOFF PASS: 30 passed
-     - SIGNOFF PASS: 31 passed
+     - not finished when this was written
 
 Open items
 ----------
 
-Each open item stands in ``signoff/pending`` with the attempts made on it.
+``clk`` skew, open in releases 1.0 to 1.4, is met in both revisions
+(0.643 ns against 0.7 ns), so ``signoff/pending`` has no row. One item of
+the interface specification stays open without a failing test:
 
 .. list-table::
    :header-rows: 1
@@ -91,45 +95,22 @@ Each open item stands in ``signoff/pending`` with the attempts made on it.
      - Limit
      - Best figure
      - Where it stands
-   * - Base and ECO: ``clk`` skew (own script)
-     - 0.7 ns
-     - 0.763 ns in r18 (insertion 3.474 ns, within 3.5 ns; r16 1.226 ns)
-     - the delay cells are chosen on placement parasitics (design review
-       CR-10); trial r22 reached 0.643 ns by delay cells in the post-route
-       stage on r18's database but left one antenna net, so it is not in
-       the flow
    * - Both: dropped SDS's reread entry
      - interface specification
      - no failing test
      - the RTL frees the entry in queue order, not at the drop
 
-The insertion's lower bound from today's pin is 3.17 ns with light loads and
-3.43 ns at the limits (plan, Lower bound of insertion). Trial r19 found no
-root position with more margin, and trial r21's route-aware estimate moves
-the overload from trunks to branches. Design review CR-9, CR-10 and CR-13
-are open.
-
-Release 1.5, attempted
-----------------------
-
-Release 1.5 was to carry the post-route trim of early clock subtrees (plan,
-Trim of early subtrees), the antenna resize, the stricter antenna check of
-the post-route stages (design review CR-15, CR-16) and the one-command
-release (``make release``). Run r24 ran ``make release`` on a clean clone
-of commit 30bb798. Its base reached ``clk`` skew 0.643 ns and insertion
-3.474 ns on sign-off's slow extraction, but its ``signoff run --record``
-failed on four open nets that the antenna resize left at
-``u_buffer/_6736_`` (``runs/r24-release-attempt.rst``), so release 1.5 was
-not cut and this file still describes release 1.4. The cause of the opens
-was not found; the trim and the resize are off in the flow by default
-since, and no full release run has built the flow as it now stands.
+Design review CR-9, CR-10 (the tree itself is still balanced on placement
+parasitics; the trim corrects it after routing) and CR-13 are open, with
+no trial of their fixes for this release.
 
 Mode select
 -----------
 
 The ECO's mode select sits between the buffer banks on the column solver's
 start path. Its setup slack at the slow corner on sign-off's extraction, from
-``eco/eco_slack.tcl``:
+``eco/eco_slack.tcl``, run by hand on run r18's databases and not run again
+on r27's:
 
 .. list-table::
    :header-rows: 1

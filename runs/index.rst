@@ -345,10 +345,21 @@ are estimates.
      -
      -
      - r26-input-antenna-resize.rst
+   * - r27
+     - f7cbffb, make release from a clean clone (trim and input antenna resize), release 1.5
+     - both revisions signed off (record runs; base release run); clk skew 0.643 ns in both
+     - +0.096 ns (sign-off; ECO +0.045 ns)
+     - 0
+     - +0.065 ns at the fast corner
+     -
+     - 0 markers
+     - 64,503 (ECO 64,729)
+     -
+     - r27-trim-release.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in
 r10-repair-at-global-route.rst, r11-designed-clock-tree.rst,
 r12-post-route-repair.rst, r13-release.rst, r14-clock-repair.rst,
-r15-touch-up.rst, r16-eco-release.rst, r18-clock-tree-release.rst and
-r25-one-command-release.rst.
+r15-touch-up.rst, r16-eco-release.rst, r18-clock-tree-release.rst,
+r25-one-command-release.rst and r27-trim-release.rst.

@@ -4,35 +4,35 @@ rsd-base,bench_first_byte_latency_cycles,373
 rsd-base,bench_idle_begin_ns,86344.3
 rsd-base,bench_idle_end_ns,129013
 rsd-base,bench_input_bytes_per_cycle,4
-rsd-base,cell_area_um2,813167
+rsd-base,cell_area_um2,813289
 rsd-base,core_area_um2,6.20085e+06
 rsd-base,die_area_um2,6.30799e+06
 rsd-base,excepted_endpoints,1310
 rsd-base,exceptions,14
-rsd-base,hold_slack_ns,0.065271
+rsd-base,hold_slack_ns,0.065005
 rsd-base,max_delays_ns,13.333
 rsd-base,period_ns,13.333
-rsd-base,power_mw,139.809
-rsd-base,setup_slack_ns,0.108881
+rsd-base,power_mw,139.866
+rsd-base,setup_slack_ns,0.095582
 rsd-base,synth_cells,46879
 rsd-base,timed_endpoints,51591
-rsd-base,wire_length_um,5.32823e+06
+rsd-base,wire_length_um,5.32837e+06
 rsd-eco,bench_cycles,12081
 rsd-eco,bench_first_byte_latency_cycles,373
 rsd-eco,bench_idle_begin_ns,86344.3
 rsd-eco,bench_idle_end_ns,129013
 rsd-eco,bench_input_bytes_per_cycle,4
-rsd-eco,cell_area_um2,815827
+rsd-eco,cell_area_um2,815956
 rsd-eco,core_area_um2,6.20085e+06
 rsd-eco,die_area_um2,6.30799e+06
-rsd-eco,eco_cells_changed,180
+rsd-eco,eco_cells_changed,181
 rsd-eco,excepted_endpoints,1310
 rsd-eco,exceptions,14
-rsd-eco,hold_slack_ns,0.065322
+rsd-eco,hold_slack_ns,0.065055
 rsd-eco,max_delays_ns,13.333
 rsd-eco,period_ns,13.333
-rsd-eco,power_mw,139.833
-rsd-eco,setup_slack_ns,0.109568
+rsd-eco,power_mw,139.892
+rsd-eco,setup_slack_ns,0.044659
 rsd-eco,synth_cells,47001
 rsd-eco,timed_endpoints,51691
-rsd-eco,wire_length_um,5.35877e+06
+rsd-eco,wire_length_um,5.35889e+06
