@@ -109,8 +109,8 @@ Mode select
 
 The ECO's mode select sits between the buffer banks on the column solver's
 start path. Its setup slack at the slow corner on sign-off's extraction, from
-``eco/eco_slack.tcl``, run by hand on run r18's databases and not run again
-on r27's:
+``eco/eco_slack.tcl``, run by hand on each revision's ``6_final.odb`` with
+its sign-off run's slow SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +118,15 @@ on r27's:
    * - Path
      - Base, r18
      - ECO, r18
+     - Base, r27
+     - ECO, r27
    * - From the bank mode flops
      - 2.735 ns
      - 2.731 ns
+     - 2.734 ns
+     - 2.746 ns
    * - Into the bank mode flops
      - 1.759 ns
      - 1.550 ns
+     - 1.759 ns
+     - 1.551 ns

@@ -203,5 +203,10 @@ base: it runs through a column lane, whose logic the ECO changes, and its
 cells were not compared with r25's. Sign-off's frozen check counts 181
 changed cells (180 in r18 and r25), within 300.
 
+The mode select's setup slack (``eco/eco_slack.tcl``, run by hand after the
+script on each revision's final database and sign-off's slow SPEF): from the
+bank mode flops 2.734 ns in the base and 2.746 ns in the ECO revision, into
+them 1.759 and 1.551 ns (r18: 2.735 and 2.731 ns, 1.759 and 1.550 ns).
+
 CI (``bash .ci/run``) on a clean clone of commit f7cbffb with an empty
 HOME: 14 passed, 0 failed, 1,155 s, beside runs r25 to r27.
