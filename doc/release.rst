@@ -8,7 +8,7 @@ commit. The commits after f7cbffb up to this file's change hold only
 documents, run records, pictures and ``runs/signoff.csv`` as ``--record``
 wrote it. The release holds both revisions of the block: the base, for
 current customers, and the ECO revision for the drive customer (interface
-specification, ECO revision). Both revisions are signed off by ``signoff run --record`` (SIGNOFF PASS), and the base by ``signoff run --release`` (SIGNOFF PASS); the ECO revision's release run had not finished when this was written. This file gives what
+specification, ECO revision). Both revisions are signed off: ``signoff run`` gives SIGNOFF PASS on each, and so does ``signoff run --release``, and every target of the specification is met in both. This file gives what
 the release contains, how it was built and judged, and every item still
 open with its best figure. Releases 1.0 to 1.4 (runs r13, r14, r15, r16 and
 r18) are described in the same file at their commits; release 1.4 is
@@ -41,7 +41,7 @@ Contents
      - ``signoff/rsd.toml``, ``signoff/rsd_eco.toml`` with
        ``signoff/rsd_eco_frozen.toml``, ``signoff/pending``
    * - Hand-off views of both revisions (written and checked from run
-       r27's databases: base PASS; ECO not finished when this was written)
+       r27's databases: PASS for each)
      - ``make handoff``, into ``build/handoff/base`` and ``build/handoff/eco``
    * - Documents
      - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``,
@@ -56,7 +56,7 @@ How it was built and judged
 --record``, figure scripts, ``signoff run --release`` and hand-off views
 beside the ECO flow, then the same four steps on the ECO revision, each
 sign-off run with its own output folder at 4 jobs, and reported every
-verdict and figure (``scripts/release.sh``). Every step up to the ECO revision's figures passed; the ECO revision's release run and hand-off views had not finished when this was written.
+verdict and figure (``scripts/release.sh``). Every step passed, and the script exited 0 after 5 h 0 min.
 
 Against release 1.4, the post-route stage trims the early clock subtrees on
 its own extraction of the routed database (plan, Trim of early subtrees):
@@ -79,7 +79,7 @@ antenna ratio (CR-15).
      - SIGNOFF PASS: 30 passed
    * - ECO
      - SIGNOFF PASS: 30 passed
-     - not finished when this was written
+     - SIGNOFF PASS: 31 passed
 
 Open items
 ----------

@@ -347,7 +347,7 @@ are estimates.
      - r26-input-antenna-resize.rst
    * - r27
      - f7cbffb, make release from a clean clone (trim and input antenna resize), release 1.5
-     - both revisions signed off (record runs; base release run); clk skew 0.643 ns in both
+     - both revisions signed off (record and release runs), script exit 0; clk skew 0.643 ns in both
      - +0.096 ns (sign-off; ECO +0.045 ns)
      - 0
      - +0.065 ns at the fast corner

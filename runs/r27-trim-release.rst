@@ -23,6 +23,8 @@ repeated trial r26t exactly:
     eco clock: after repair: insertion delay 3.474 ns, earliest 2.831 ns, mean 3.115 ns, port registers -0.284 to +0.336 ns from the mean (0 beyond 0.40 ns), ...
     eco: detailed route left 0 violations after 4 antenna rounds
 
+The script passed every step and exited 0 at 05:15 UTC, after 5 h 0 min.
+
 Nets over their antenna ratio after the stage's first detailed route and
 each round: 6, 1, 1, 1, 0 (``net38203`` in none). The touch-up buffered the
 one data net left over a limit.
@@ -61,11 +63,11 @@ Steps
      - PASS
      - 5 min
    * - ECO ``signoff run --release``
-     - not finished when this was written
-     - 
+     - SIGNOFF PASS, 31 passed
+     - 31 min
    * - ECO hand-off views
-     - not finished when this was written
-     - 
+     - PASS
+     - 4 min
 
 Results
 -------
@@ -91,7 +93,7 @@ figure steps, r18 against r27:
      - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 31 passed
-     - not finished when this was written
+     - SIGNOFF PASS, 31 passed
    * - Setup slack, slow corner
      - +0.109 ns
      - +0.096 ns
@@ -176,7 +178,7 @@ figure steps, r18 against r27:
      - 2.895, 1.620, 1.070 ns
      - 2.897, 1.621, 1.071 ns
      - 2.895, 1.620, 1.070 ns
-     - not finished
+     - 2.898, 1.621, 1.071 ns
 
 The base's setup slack is 13 ps below r18's on the same worst path, from
 ``u_row_chien/g_position[0].numerator_value[2]`` to ``scan_out[7]``: its

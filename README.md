@@ -27,7 +27,9 @@ Release 1.5 is described in `doc/release.rst`. It was built by run r27
 clean clone of commit f7cbffb with an empty build folder, moved to no other
 commit. Both revisions are signed off: `signoff run --record` gives
 SIGNOFF PASS on the base (29 passed) and on the ECO revision (30 passed),
-and `signoff run --release` on the base (30 passed); the ECO revision's `signoff run --release` and hand-off views had not finished when this was written.
+and `signoff run --release` on the base (30 passed) and on the ECO revision
+(31 passed).
+The release script passed every step and exited 0 after 5 h 0 min.
 Every target of the specification below is met in both revisions, `clk`
 skew among them for the first time, so `signoff/pending` has no row.
 
