@@ -154,7 +154,6 @@ module rsd #(
   logic        sds_output_done;
   logic        resolve_valid;
   logic        resolve_fail;
-  logic        resolve_dropped;
 
   // Column path
   logic                        head_valid;
@@ -405,8 +404,7 @@ module rsd #(
     .status_corrected_columns (status_corrected_columns),
     .sds_output_done          (sds_output_done),
     .resolve_valid            (resolve_valid),
-    .resolve_fail             (resolve_fail),
-    .resolve_dropped          (resolve_dropped)
+    .resolve_fail             (resolve_fail)
   );
 
   // Row path
@@ -659,9 +657,9 @@ module rsd #(
     .sds_start       (sds_start),
     .sds_number      (sds_number),
     .entry_available (entry_available),
+    .sds_truncate    (sds_truncate),
     .resolve_valid   (resolve_valid),
     .resolve_fail    (resolve_fail),
-    .resolve_dropped (resolve_dropped),
     .rr_req          (rr_req),
     .rr_sds          (rr_sds),
     .rr_ack          (rr_ack),

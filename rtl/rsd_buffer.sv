@@ -53,12 +53,11 @@ module rsd_buffer #(
   localparam int SOURCES = LANES + 1;
   localparam int LANE_BITS = $clog2(LANES);
 
-  // Read-modify-write engine states
-  localparam logic [2:0] ENGINE_IDLE = 3'd0;
-  localparam logic [2:0] ENGINE_READ = 3'd1;
-  localparam logic [2:0] ENGINE_WAIT = 3'd2;
-  localparam logic [2:0] ENGINE_MERGE = 3'd3;
-  localparam logic [2:0] ENGINE_WRITE = 3'd4;
+  // Read-modify-write slots of each macro
+  // Two patches in flight let a macro's port 0 alternate reads and writes,
+  // so a patch takes two port cycles instead of the five of a whole
+  // read-modify-write.
+  localparam int SLOTS = 2;
 
   // Pick the next requesting source after the current one
   function automatic logic [SOURCES-1:0] round_robin(
@@ -105,8 +104,9 @@ module rsd_buffer #(
   logic [MACROS-1:0]                patch_start;
   logic [MACROS-1:0]                candidate_row;
   logic [MACROS-1:0][LANE_BITS-1:0] candidate_lane;
-  logic [MACROS-1:0]                owner_row;
-  logic [MACROS-1:0][LANE_BITS-1:0] owner_lane;
+  logic [MACROS-1:0][SLOTS-1:0]     slot_owned;
+  logic [MACROS-1:0][SLOTS-1:0]     slot_of_row;
+  logic [MACROS-1:0][SLOTS-1:0][LANE_BITS-1:0] slot_of_lane;
   logic [MACROS-1:0]                engine_active;
   logic [MACROS-1:0]                sram_busy;
   logic [MACROS-1:0]                sram_loaded;
@@ -149,19 +149,24 @@ module rsd_buffer #(
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
 
-    // Engine state, owner and candidate source
-    logic [2:0]           engine_state;
-    logic                 engine_row;
-    logic [LANE_BITS-1:0] engine_lane;
+    // Candidate source
     logic                 engine_candidate_row;
     logic [LANE_BITS-1:0] engine_candidate_lane;
     logic                 next_row;
     logic [LANE_BITS-1:0] next_lane;
 
-    // Held patch, qualified by the engine state
-    logic [8:0]  engine_address;
-    logic [3:0]  engine_mask;
-    logic [31:0] engine_value;
+    // Patches in flight, oldest at write_slot
+    logic [SLOTS-1:0]                slot_valid;
+    logic [SLOTS-1:0]                slot_merged;
+    logic [SLOTS-1:0]                slot_row;
+    logic [SLOTS-1:0][LANE_BITS-1:0] slot_lane;
+    logic [SLOTS-1:0][8:0]           slot_address;
+    logic [SLOTS-1:0][3:0]           slot_mask;
+    logic [SLOTS-1:0][31:0]          slot_value;
+    logic [$clog2(SLOTS)-1:0]        read_slot;
+    logic [$clog2(SLOTS)-1:0]        write_slot;
+    logic [$clog2(SLOTS)-1:0]        return_slot;
+    logic [2:0]                      read_stage;
 
     // Port 0 requests
     logic                   fill_here;
@@ -169,8 +174,13 @@ module rsd_buffer #(
     logic [SOURCES-1:0]     current;
     logic [SOURCES-1:0]     following;
     logic                   candidate_valid;
+    logic                   slot_free;
+    logic                   hazard;
+    logic                   read_return;
+    logic                   write_ready;
     logic                   write_half;
     logic                   read_half;
+    logic [31:0]            write_value;
     logic [LANES-1:0][3:0]  lane_masks;
     logic [LANES-1:0][31:0] lane_values;
     logic [8:0]             start_address;
@@ -205,15 +215,6 @@ module rsd_buffer #(
     assign next_row = following[0];
     assign next_lane = lane_number(following);
 
-    assign fill_here = fill_claim[m];
-    assign candidate_valid = |(requests & current);
-    assign write_half = engine_state == ENGINE_WRITE && !fill_here;
-    assign read_half = engine_state == ENGINE_IDLE && !fill_here && candidate_valid;
-    assign patch_start[m] = read_half;
-    assign engine_active[m] = engine_state != ENGINE_IDLE;
-    assign owner_row[m] = engine_row;
-    assign owner_lane[m] = engine_lane;
-
     // Select the candidate patch
     // The candidate is a register one arbitration ahead, so that the wide
     // lane multiplexers have a registered select.
@@ -227,6 +228,38 @@ module rsd_buffer #(
         start_mask = lane_masks[engine_candidate_lane];
         start_value = lane_values[engine_candidate_lane];
       end
+    end
+
+    // Find a patch in flight to the candidate's word
+    // Only rows of one quad patch one word, and their patches are issued
+    // at least 40 cycles apart, while a patch is written 3 cycles after its
+    // read on a macro without fill writes. The buffer asserts this.
+    always_comb begin
+      hazard = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        hazard = hazard | (slot_valid[slot] && slot_address[slot] == start_address);
+      end
+    end
+
+    // Share port 0, fill first, then the oldest patch's write, then a read
+    // A read's data returns three cycles after it is issued, in issue order.
+    // The oldest patch is written in that cycle with the read data merged
+    // on the way, or later from its slot when a fill takes the port.
+    assign fill_here = fill_claim[m];
+    assign candidate_valid = |(requests & current);
+    assign slot_free = !slot_valid[read_slot];
+    assign read_return = read_stage[2];
+    assign write_ready = slot_valid[write_slot] && (slot_merged[write_slot] || (read_return && return_slot == write_slot));
+    assign write_half = write_ready && !fill_here;
+    assign read_half = !fill_here && !write_half && slot_free && candidate_valid;
+    assign write_value = slot_merged[write_slot] ? slot_value[write_slot] : slot_value[write_slot] ^ port0_read_data;
+    assign patch_start[m] = read_half;
+    assign engine_active[m] = |slot_valid;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_owner
+      assign slot_owned[m][slot] = slot_valid[slot];
+      assign slot_of_row[m][slot] = slot_row[slot];
+      assign slot_of_lane[m][slot] = slot_lane[slot];
     end
 
     // Move the candidate on when it is served or has nothing to offer
@@ -243,47 +276,44 @@ module rsd_buffer #(
     assign candidate_row[m] = engine_candidate_row;
     assign candidate_lane[m] = engine_candidate_lane;
 
-    // Step the read-modify-write engine
+    // Step the slots and the read returns
     always_ff @(posedge clk) begin
       if (reset) begin
-        engine_state <= ENGINE_IDLE;
-        engine_row <= 1'b0;
-        engine_lane <= '0;
+        slot_valid <= '0;
+        slot_merged <= '0;
+        read_slot <= '0;
+        write_slot <= '0;
+        return_slot <= '0;
+        read_stage <= '0;
       end else begin
-        case (engine_state)
-          ENGINE_IDLE: begin
-            if (read_half) begin
-              engine_state <= ENGINE_READ;
-              engine_row <= engine_candidate_row;
-              engine_lane <= engine_candidate_lane;
-            end
-          end
-          ENGINE_READ: begin
-            engine_state <= ENGINE_WAIT;
-          end
-          ENGINE_WAIT: begin
-            engine_state <= ENGINE_MERGE;
-          end
-          ENGINE_MERGE: begin
-            engine_state <= ENGINE_WRITE;
-          end
-          default: begin
-            if (write_half) begin
-              engine_state <= ENGINE_IDLE;
-            end
-          end
-        endcase
+        read_stage <= {read_stage[1:0], read_half};
+        if (read_half) begin
+          slot_valid[read_slot] <= 1'b1;
+          slot_merged[read_slot] <= 1'b0;
+          read_slot <= (read_slot == SLOTS - 1) ? '0 : read_slot + 1'b1;
+        end
+        if (read_return) begin
+          slot_merged[return_slot] <= 1'b1;
+          return_slot <= (return_slot == SLOTS - 1) ? '0 : return_slot + 1'b1;
+        end
+        if (write_half) begin
+          slot_valid[write_slot] <= 1'b0;
+          write_slot <= (write_slot == SLOTS - 1) ? '0 : write_slot + 1'b1;
+        end
       end
     end
 
-    // Hold the patch, then old word XOR value, without reset
+    // Hold each patch, then old word XOR value, without reset
     always_ff @(posedge clk) begin
       if (read_half) begin
-        engine_address <= start_address;
-        engine_mask <= start_mask;
-        engine_value <= start_value;
-      end else if (engine_state == ENGINE_MERGE) begin
-        engine_value <= engine_value ^ port0_read_data;
+        slot_row[read_slot] <= engine_candidate_row;
+        slot_lane[read_slot] <= engine_candidate_lane;
+        slot_address[read_slot] <= start_address;
+        slot_mask[read_slot] <= start_mask;
+        slot_value[read_slot] <= start_value;
+      end
+      if (read_return) begin
+        slot_value[return_slot] <= slot_value[return_slot] ^ port0_read_data;
       end
     end
 
@@ -295,10 +325,14 @@ module rsd_buffer #(
         port0_mask = 4'hf;
         port0_address = fill_held_address;
         port0_data = fill_held_data;
+      end else if (write_half) begin
+        port0_mask = slot_mask[write_slot];
+        port0_address = slot_address[write_slot];
+        port0_data = write_value;
       end else begin
-        port0_mask = engine_mask;
-        port0_address = read_half ? start_address : engine_address;
-        port0_data = engine_value;
+        port0_mask = start_mask;
+        port0_address = start_address;
+        port0_data = write_value;
       end
     end
 
@@ -309,11 +343,17 @@ module rsd_buffer #(
     assign port1_address = column_here ? column_read_address : drain_read_address;
     assign port_enabled[m] = port0_enable || port1_enable;
 
-    // Check that a fill never meets a patch in flight on its word
+    // Check the port 0 invariants
     always_ff @(posedge clk) begin
       if (!reset) begin
-        assert (!(fill_here && engine_state != ENGINE_IDLE && fill_held_address == engine_address))
-          else $error("rsd_buffer: fill of macro %0d address %0d meets a patch in flight", m, fill_held_address);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          assert (!(fill_here && slot_valid[slot] && fill_held_address == slot_address[slot]))
+            else $error("rsd_buffer: fill of macro %0d address %0d meets a patch in flight", m, fill_held_address);
+        end
+        assert (!(read_half && hazard))
+          else $error("rsd_buffer: patch to macro %0d address %0d while a patch to it is in flight", m, start_address);
+        assert (!(read_return && !slot_valid[return_slot]))
+          else $error("rsd_buffer: read data of macro %0d returned to an empty slot", m);
         assert (!(requests[0] && (row_patch_mask == 4'h0)))
           else $error("rsd_buffer: row patch to macro %0d with an empty mask", m);
       end
@@ -343,17 +383,22 @@ module rsd_buffer #(
     row_patch_pending = 1'b0;
     for (int m = 0; m < MACROS; m++) begin
       row_patch_ready = row_patch_ready | (patch_start[m] && candidate_row[m]);
-      row_patch_pending = row_patch_pending | (engine_active[m] && owner_row[m]);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        row_patch_pending = row_patch_pending | (slot_owned[m][slot] && slot_of_row[m][slot]);
+      end
     end
     row_patch_pending = row_patch_pending | (row_patch_valid && row_patch_ready);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [MACROS-1:0] owned;
+    logic [MACROS-1:0][SLOTS-1:0] owned;
 
     for (genvar m = 0; m < MACROS; m++) begin : g_grant
       assign column_patch_ready[lane][m] = patch_start[m] && !candidate_row[m] && candidate_lane[m] == LANE_BITS'(lane);
-      assign owned[m] = engine_active[m] && !owner_row[m] && owner_lane[m] == LANE_BITS'(lane);
+
+      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        assign owned[m][slot] = slot_owned[m][slot] && !slot_of_row[m][slot] && slot_of_lane[m][slot] == LANE_BITS'(lane);
+      end
     end
 
     assign column_patch_pending[lane] = (|owned) || (|(column_patch_valid[lane] & column_patch_ready[lane]));

@@ -49,10 +49,9 @@ module rsd_region (
   output logic [7:0]  status_corrected_columns,
   output logic        sds_output_done,
 
-  // Reread resolution, in SDS order
+  // Reread resolution, in SDS order over the SDSs that were not dropped
   output logic        resolve_valid,
-  output logic        resolve_fail,
-  output logic        resolve_dropped
+  output logic        resolve_fail
 );
 
   localparam int REGIONS = 3;
@@ -180,11 +179,10 @@ module rsd_region (
       region_available <= 1'b1;
       resolve_valid <= 1'b0;
       resolve_fail <= 1'b0;
-      resolve_dropped <= 1'b0;
     end else begin
       allocated <= allocated_next;
       region_available <= !(&allocated_next);
-      resolve_valid <= done_valid;
+      resolve_valid <= done_valid && !dropped[done_pointer];
       if (sds_start) begin
         fill_pointer <= next_region(fill_pointer);
         filling_region <= fill_pointer;
@@ -210,8 +208,7 @@ module rsd_region (
       if (done_valid) begin
         done_pointer <= next_region(done_pointer);
         decoded[done_pointer] <= 1'b1;
-        resolve_fail <= done_fail && !dropped[done_pointer];
-        resolve_dropped <= dropped[done_pointer];
+        resolve_fail <= done_fail;
       end
       if (drain_take) begin
         drain_active <= 1'b1;

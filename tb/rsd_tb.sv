@@ -14,6 +14,8 @@ module rsd_tb;
   localparam int LIFETIME_LIMIT = 3 * INPUT_WORDS + 7;
   localparam int IDLE_CYCLES = 3200;
   localparam int WATCHDOG_CYCLES = 20000;
+  localparam int HELD_WORD_LIMIT = 200;
+  localparam int HELD_WORD_RELEASE = 24;
   localparam int RUN_CYCLE_LIMIT = 100000;
   localparam int APB_TIMEOUT = 100;
   localparam int ERROR_LIMIT = 5;
@@ -322,6 +324,8 @@ module rsd_tb;
   int ack_hold = 0;
   bit ack_manual = 1'b0;
   bit ack_manual_value = 1'b0;
+  bit ack_guard = 1'b0;
+  int held_word_cycles = 0;
 
   function automatic logic [71:0] output_bits();
     return {out_data, out_first, out_last, sts_sds, sts_fail, sts_erasure_mode, sts_failed_rows,
@@ -832,15 +836,19 @@ module rsd_tb;
   task automatic run_workload();
     real bytes_per_cycle;
     load_case(0, "workload");
+    load_case(1, "patching");
     junk_inputs = 1'b0;
     start_run();
 
-    // Send every SDS back to back
-    note($sformatf("sending %0d SDSs back to back", case_sds[0]));
+    // Send every SDS back to back, the patching case behind the workload
+    // The patching case puts six row patches in every row of an SDS while
+    // the column decoder of the SDS before it patches every macro.
+    note($sformatf("sending %0d and %0d SDSs back to back", case_sds[0], case_sds[1]));
     input_stall_cycles = 0;
     stream_words = 0;
     stream_first_cycle = -1;
     send_sequence(0, 0, case_sds[0]);
+    send_sequence(1, 0, case_sds[1]);
     bytes_per_cycle = 4.0 * stream_words / (stream_last_cycle - stream_first_cycle + 1);
     if (input_stall_cycles != 0)
       fail($sformatf("in_ready was low for %0d cycles of the sustained stream", input_stall_cycles));
@@ -980,9 +988,47 @@ module rsd_tb;
     check_counters();
   endtask
 
+  // Wait until every SDS sent so far is output
+  task automatic wait_output_done();
+    do
+      @(posedge clk);
+    while (sent_queue.size() != 0 || out_word_index != 0);
+  endtask
+
+  // Hold rr_ack low until release_acknowledges
+  task automatic hold_acknowledges();
+    ack_manual_value = 1'b0;
+    ack_manual = 1'b1;
+    ack_guard = 1'b1;
+  endtask
+
+  task automatic release_acknowledges();
+    ack_guard = 1'b0;
+    ack_manual = 1'b0;
+  endtask
+
+  // Fail a first word held too long while rr_ack is held low, then let the acknowledges go
+  always @(posedge clk) begin
+    if (ack_guard && in_valid && !in_ready) begin
+      held_word_cycles++;
+      if (held_word_cycles == HELD_WORD_LIMIT) begin
+        fail($sformatf("in_ready low for %0d cycles at word %0d with one reread outstanding; releasing rr_ack",
+                       HELD_WORD_LIMIT, input_word_index));
+        release_acknowledges();
+      end
+    end else begin
+      held_word_cycles = 0;
+    end
+  end
+
   // Run: acknowledges far slower than the SDSs, so that the reread entries run out
+  // Two more parts hold rr_ack low with one reread outstanding. SDSs that
+  // pass, and an SDS that is dropped, must free their entries at once.
   task automatic run_reread();
+    bit complete;
     load_case(0, "failing");
+    load_case(1, "light");
+    load_case(2, "workload");
     ack_delay = 3000;
     ack_hold = 20;
     start_run();
@@ -992,6 +1038,41 @@ module rsd_tb;
     note($sformatf("input stalled for %0d cycles", input_stall_cycles));
     if (input_stall_cycles < 100)
       fail($sformatf("the input stalled for only %0d cycles while rr_ack was held back", input_stall_cycles));
+    ack_delay = 4;
+    ack_hold = 2;
+
+    // Send five passing SDSs behind a failing one, each 3000 cycles after the last is out
+    note("rr_ack held low: F = 9, then five passing SDSs, each 3000 cycles after the last is out");
+    hold_acknowledges();
+    send_sds(sds_id(0, 0), INPUT_WORDS, complete);
+    for (int i = 0; i < 5; i++) begin
+      wait_output_done();
+      wait_cycles(3000);
+      input_stall_cycles = 0;
+      send_sds(i < 4 ? sds_id(1, i) : sds_id(2, 0), INPUT_WORDS, complete);
+      if (input_stall_cycles != 0)
+        fail($sformatf("passing SDS %0d behind an outstanding reread stalled the input for %0d cycles", i + 1,
+                       input_stall_cycles));
+    end
+    release_acknowledges();
+    wait_drained();
+
+    // Cut an SDS behind three failing ones, with every region free
+    note("rr_ack held low: F = 16, 24 and 32, then an SDS cut after 700 words");
+    hold_acknowledges();
+    send_sequence(0, 3, 3);
+    wait_output_done();
+    send_sds(sds_id(1, 0), 700, complete);
+    input_stall_cycles = 0;
+    send_sds(sds_id(1, 1), INPUT_WORDS, complete);
+    model_counter[COUNT_FRAMING] += 1;
+    note($sformatf("the first word after the cut waited %0d cycles", input_stall_cycles));
+    if (input_stall_cycles > HELD_WORD_RELEASE)
+      fail($sformatf("the first word after a dropped SDS waited %0d cycles, above %0d", input_stall_cycles,
+                     HELD_WORD_RELEASE));
+    wait_output_done();
+    release_acknowledges();
+    wait_drained();
     check_counters();
   endtask
 

@@ -557,6 +557,51 @@ def degree():
     return blocks
 
 
+# Build the patching case, the most port 0 work that row and column patches can share
+def patching():
+    rng = random.Random(0x9A7)
+    blocks = []
+
+    def full_erasures():
+        # One row of every macro wrong in every byte, F = 8, so each column patches all eight macros
+        block = Block(rng)
+        full_row_failures(block, [4 * macro + rng.randrange(4) for macro in range(sds.ROWS // 4)], rng)
+        block.expect = {"fail": False, "exact": True, "failed_rows": 8, "erasure_mode": True,
+                        "corrected_columns": sds.DATA_COLUMNS}
+        return block
+
+    def six_per_row(rows, columns=None):
+        # Six row errors in each row, at random columns or at the given ones
+        block = Block(rng)
+        for row in rows:
+            if columns is None:
+                random_row_errors(block, row, sds.ROW_LIMIT, rng)
+            else:
+                for column in columns:
+                    inject.flip(block.data, row, column, rng)
+        block.expect = {"fail": False, "exact": True, "failed_rows": 0, "corrected_rows": len(rows)}
+        return block
+
+    def clean():
+        block = Block(rng)
+        block.expect = {"fail": False, "exact": True, "failed_rows": 0, "corrected_rows": 0}
+        return block
+
+    # Six row errors in every row behind F = 8, then behind it again with all errors in columns 0 to 5
+    blocks += [full_erasures(), six_per_row(range(sds.ROWS)), clean()]
+    blocks += [full_erasures(), six_per_row(range(sds.ROWS), range(sds.ROW_LIMIT)), clean()]
+
+    # F = 4 with one more wrong row in every column, then 96 row patches
+    block = Block(rng)
+    failing = [4 * macro + rng.randrange(4) for macro in (0, 2, 5, 7)]
+    fail_rows(block, failing, rng)
+    inject.add_row_codeword(block.data, 4 * 3 + 1, inject.random_row_codeword(rng))
+    block.expect = {"fail": False, "exact": True, "failed_rows": 4, "erasure_mode": False,
+                    "corrected_columns": sds.DATA_COLUMNS}
+    blocks += [block, six_per_row(sorted(rng.sample(range(sds.ROWS), 16))), clean()]
+    return blocks
+
+
 CASES = [
     ("workload", workload, [0x10 + i for i in range(8)]),
     ("limits", limits, [0x40 + i for i in range(20)]),
@@ -565,6 +610,7 @@ CASES = [
     ("dropped", dropped, [0xE0, 0xE1, 0xE2]),
     ("tail", tail, [0xC0 + i for i in range(4)]),
     ("degree", degree, [0xD0 + i for i in range(6)]),
+    ("patching", patching, [0x60 + i for i in range(9)]),
 ]
 
 
