@@ -11,8 +11,9 @@ room and the planned size, added CR-1 to CR-8. A fourth review, of the tree
 that release 1.4 builds and of the ECO patch's clock leaves, added CR-9 and
 CR-11 to CR-14, and run r18's global-route database gave CR-10. Tracing
 trial r22's antenna net (run r23) gave CR-15 and CR-16, and run r24 gave
-CR-17 and CR-18; runs r26 and r27 changed CR-10, CR-16 and CR-17. The
-fix column says
+CR-17 and CR-18; runs r26 and r27 changed CR-10, CR-16 and CR-17. Bench
+cases written from the interface specification's input rate and reread
+rules gave CR-19 and CR-20, two faults of the RTL. The fix column says
 which of them are still open.
 
 .. list-table::
@@ -356,3 +357,25 @@ which of them are still open.
      - medium
      - Fixed after run r24: the stage ends with ``exit 0`` there.
      - the touch-up rerun on run r24's ECO repair database
+   * - CR-19
+     - Six row errors in every row of an SDS that follows an SDS with F = 8
+       at the full input rate. Each macro's port 0 had one read-modify-write
+       of five cycles, so a row's six patches needed 30 of its 40 cycles
+       while the previous SDS's column patches claimed a patch every 8
+       cycles. The row Chien unit held the next row, the row solver held the
+       syndrome hand-off, and the next group overwrote it: rows were output
+       uncorrected and ``sts_corrected_rows`` was short. The plan's cycle
+       budget counted no port 0 time for patches.
+     - high
+     - Two patch slots on each macro's port 0, each patch written in the
+       cycle its read data returns, and a port 0 budget in the plan (Cycle
+       budget).
+     - bench run ``workload`` (case ``patching``), in both revisions
+   * - CR-20
+     - Reread entries were kept as a queue and freed only at its head, so an
+       SDS that passed, or was dropped, behind an unacknowledged reread kept
+       its entry, and a new SDS waited at the input for the acknowledge.
+     - medium
+     - Each entry is freed at its own event (no reread needed, truncation,
+       acknowledge), and requests keep SDS order.
+     - bench run ``reread`` (two parts with ``rr_ack`` held low)

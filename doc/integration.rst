@@ -20,10 +20,12 @@ Clocks and resets
 Give ``clk`` 75 MHz and ``pclk`` 50 MHz. The two are treated as asynchronous,
 so you may derive them from unrelated sources. ``rst_n`` and ``presetn`` may be
 asserted and released at any time, one without the other. Each is
-synchronized inside the block, so the chip needs no reset synchronizer of its
-own for them. The block holds ``in_ready``, ``out_valid`` and ``rr_req`` low
-during its stretched core reset, and ``apb_pready`` low during its stretched
-APB reset.
+synchronized inside the block, so the chip needs no reset synchronizer for
+them. You must hold each low for at least two cycles of its own clock,
+because each reaches the logic only through the D input of a two-flop
+synchronizer and a one-cycle pulse can be missed. The block holds
+``in_ready``, ``out_valid`` and ``rr_req`` low during its stretched core
+reset, and ``apb_pready`` low during its stretched APB reset.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~

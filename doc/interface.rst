@@ -26,8 +26,8 @@ Ports
    * - rst_n
      - in
      - 1
-     - core reset, active low, asynchronous to nothing but held at least one
-       ``clk`` cycle
+     - core reset, active low, asynchronous, held low at least two ``clk``
+       cycles
    * - pclk
      - in
      - 1
@@ -35,7 +35,7 @@ Ports
    * - presetn
      - in
      - 1
-     - APB reset, active low, held at least one ``pclk`` cycle
+     - APB reset, active low, held low at least two ``pclk`` cycles
    * - in_data
      - in
      - 32
@@ -83,7 +83,7 @@ Ports
    * - sts_fail
      - out
      - 1
-     - the SDS is not fully corrected, and a reread is requested for it
+     - the SDS is not fully corrected
    * - sts_erasure_mode
      - out
      - 1
@@ -171,9 +171,12 @@ high. ``in_ready`` never depends on the inputs of the same cycle. An SDS is
 
 ``in_ready`` is low while the core is in reset and for the stretched reset
 that follows it (see Resets). A first word that arrives while no buffer region
-or no reread entry is free for a new SDS is taken and held, and ``in_ready``
-stays low until both are free. Under sustained input with ``out_ready`` high
-it stays high, so the decoder takes four bytes in every cycle.
+or no reread entry is free for a new SDS is taken and held. ``in_ready`` then
+stays low, and it rises within 24 cycles after both are free. A region is
+free once its SDS has been output in full, or has been dropped and every SDS
+before it has left its region. At all other times ``in_ready`` is high. Under
+sustained input with ``out_ready`` high no first word is held, so the decoder
+takes four bytes in every cycle.
 
 Framing:
 
@@ -192,7 +195,8 @@ Output stream
 Each SDS is output as 888 words, in column-major order: column ``c`` from 0 to
 147, then word ``q`` from 0 to 5, where byte ``k`` of word ``q`` is row
 ``4q + k``. A word is transferred in each cycle in which ``out_valid`` and
-``out_ready`` are both high. While ``out_valid`` is high and ``out_ready`` low,
+``out_ready`` are both high. Once high, ``out_valid`` stays high until the
+word is transferred. While ``out_valid`` is high and ``out_ready`` low,
 ``out_data``, ``out_first``, ``out_last`` and the status ports stay unchanged.
 ``out_first`` is high on word 0 and ``out_last`` on word 887 of each SDS. SDSs
 are output in input order, each in full, except after a core reset.
@@ -201,8 +205,9 @@ The status ports are valid in the cycles in which ``out_valid`` and
 ``out_last`` are both high. At other times their value has no meaning.
 
 The first word of an SDS is transferred within 2,000 cycles of the transfer of
-its last input word, provided that ``out_ready`` stays high. The worst figure
-of a run is printed by the testbench as ``first_byte_latency_cycles``.
+its last input word, provided that ``out_ready`` has been high in every cycle
+since the SDS's first input word. The worst figure of a run is printed by the
+testbench as ``first_byte_latency_cycles``.
 
 Decoding outcome
 ----------------
@@ -232,9 +237,9 @@ column-decoded. Columns 148 to 159 are never output.
      - 1
 
 A row that fails is left as received. A column that fails is left as it was
-after row decoding. The failure rules are in the plan (Decoding). A reread is
-requested for exactly the SDSs with ``sts_fail`` set, and the SDS is still
-output.
+after row decoding. The failure rules are in the plan (Decoding). A failed
+SDS is still output. A reread is requested for exactly the SDSs with
+``sts_fail`` set that started with ``REREAD_ENABLE`` at 1.
 
 Reread handshake
 ----------------
@@ -243,8 +248,10 @@ Reread handshake
 rises with ``rr_sds`` set and stays high, with ``rr_sds`` unchanged, until the
 first cycle in which ``rr_ack`` is high. It falls in the next cycle. A new
 request rises only after ``rr_ack`` has been sampled low. Requests are made in
-SDS order, once for each failed SDS, no earlier than the last column of that
-SDS has been decoded.
+SDS order, once for each SDS that needs a reread (see Decoding outcome), no
+earlier than the last column of that SDS has been decoded. A request rises at
+most 16 cycles after the later of the transfer of its SDS's last output word
+and the end of the previous handshake.
 
 The decoder keeps four reread entries. An entry is taken when the first word
 of an SDS starts it and is freed when the SDS's decoding ends without
@@ -256,9 +263,10 @@ therefore stalls, and no request is lost, when the format controller holds
 APB registers
 -------------
 
-APB3 with wait states. An access takes about 10 ``pclk`` cycles, because every
-register lives in the core domain. ``apb_pslverr`` is set at an address not in
-the table, and at every address while the core is in reset (see Resets).
+The APB port is APB3 with wait states, because every register lives in the
+core domain. An access takes about 10 ``pclk`` cycles, and never more than 30.
+``apb_pslverr`` is set at an address not in the table, and in the cases that
+Resets gives for a core reset.
 A write to a read-only register is ignored without error.
 
 .. list-table::
@@ -283,7 +291,8 @@ A write to a read-only register is ignored without error.
      - COUNTER_CLEAR
      - WO
      - --
-     - a write of any value clears every counter; reads 0
+     - a write of any value clears every counter in the same core cycle;
+       reads 0
    * - 0x00C
      - LAST_STATUS
      - RO
@@ -338,13 +347,14 @@ A write to a read-only register is ignored without error.
 
 ``LAST_STATUS`` holds ``sts_sds`` in bits 7:0, ``sts_fail`` in bit 8,
 ``sts_erasure_mode`` in bit 9, ``sts_failed_rows`` in bits 21:16 and
-``sts_failed_columns`` in bits 31:24.
+``sts_failed_columns`` in bits 31:24. Other bits read 0.
 
 The counters are 32 bits wide and wrap. The SDS counters and their sums count
 when the last word of an SDS is transferred at the output. ``REREAD_COUNT``
-counts when ``rr_req`` rises. With ``REREAD_ENABLE`` at 0, no reread is
-requested and a failed SDS frees its entry when its decoding ends. The bit
-is sampled when the SDS starts.
+counts when ``rr_req`` rises. An SDS that starts with ``REREAD_ENABLE`` at 0
+frees its reread entry when its decoding ends, even when it fails. The bit is
+sampled when the SDS starts, which for a held first word is when the hold
+ends.
 
 Where requests meet
 -------------------
@@ -366,7 +376,9 @@ Resets
 Core reset (``rst_n`` low) alone:
 
 * The core's internal reset is synchronized to ``clk`` and stretched to at
-  least 16 cycles after ``rst_n`` rises.
+  least 16 cycles after ``rst_n`` rises. It takes effect within 4 ``clk``
+  cycles after ``rst_n`` falls and ends at most 21 ``clk`` cycles after
+  ``rst_n`` rises.
 * Every SDS in the decoder is dropped without output or status, every region
   and reread entry is freed, and pending rereads are discarded. ``in_ready``,
   ``out_valid`` and ``rr_req`` are low until the internal reset ends.
@@ -374,17 +386,21 @@ Core reset (``rst_n`` low) alone:
   word it sees has ``out_first`` set.
 * ``CONTROL`` and the counters return to their reset values.
 * After the reset, ``rr_req`` stays low until ``rr_ack`` has been sampled low.
-* An APB access that is waiting for the core, or that starts while the core is
-  in reset, ends with ``apb_pslverr`` set, and has no effect.
+* An APB access that is waiting for the core when the internal reset takes
+  effect, or that starts after that while ``rst_n`` is still low, ends with
+  ``apb_pslverr`` set and has no effect. An access that starts during the
+  stretch, after ``rst_n`` rises, either ends with ``apb_pslverr`` set and no
+  effect, or waits and completes after the stretch. Either may happen.
 * A word offered in the first cycle after the stretched reset is taken if it
   has ``in_first`` set.
 
 APB reset (``presetn`` low) alone:
 
-* The bridge's internal reset is stretched to at least 8 ``pclk`` cycles after
-  ``presetn`` rises, with ``apb_pready`` low. A request that the core had
-  already taken completes in the core exactly once, with the address and data
-  of that access.
+* The bridge's internal reset takes effect within 4 ``pclk`` cycles after
+  ``presetn`` falls and is stretched to at least 8 ``pclk`` cycles after
+  ``presetn`` rises. ``apb_pready`` is low from the time it takes effect until
+  it ends. A request that the core had already taken completes in the core
+  exactly once, with the address and data of that access.
 * After the stretch the bridge starts no request until it has seen the core's
   acknowledge low, so an access in the first cycle after the reset completes
   with its own data.
@@ -435,8 +451,8 @@ A mixed-limit column is a failed column in every respect:
 * Its bytes are output as they were after row decoding.
 * It counts in ``sts_failed_columns`` and ``FAILED_COLUMN_COUNT``, and not in
   ``sts_corrected_columns``.
-* ``sts_fail`` is set for its SDS, and a reread is requested for that SDS as
-  for any failed SDS (see Reread handshake) when ``REREAD_ENABLE`` is 1.
+* ``sts_fail`` is set for its SDS, which is then treated as any other failed
+  SDS, reread included (see Decoding outcome).
 
 ``MIXED_LIMIT_COUNT`` holds the number of mixed-limit columns in one SDS:
 

@@ -123,14 +123,19 @@ The buffer keeps these rules:
 
 1. Every patch is a byte-masked write (wmask0) of old byte XOR error value,
    so a read-modify-write changes only its own bytes, and two patches to
-   different bytes of one word cannot undo each other. No byte is patched
-   twice while a patch to it is in flight.
+   different bytes of one word cannot undo each other. No word is read for a
+   patch while another patch to it is in flight. Only the rows of one quad
+   patch the same word, their patches start at least 40 cycles apart, and a
+   patch on a macro without fill writes is written 3 cycles after its read,
+   so the buffer asserts this rule instead of enforcing it.
 2. Row patches of a region are written before its column reads start.
 3. A column is drained only after every patch to it has been written.
-4. Fill writes have priority on port 0, then the write half of a pending
-   read-modify-write, then the read half of a new one. Each macro has one
-   read-modify-write in flight at a time. Column reads have priority on
-   port 1, and drain reads take the cycles that they leave.
+4. Fill writes have priority on port 0, then the write of the oldest patch
+   in flight, then the read of a new one. Each macro has two slots for
+   patches in flight. A patch's read data returns three cycles after its
+   read, and the patch is written in that cycle with the data merged on the
+   way, or from its slot once the port is free. Column reads have priority
+   on port 1, and drain reads take the cycles that they leave.
 5. Port 1 never reads a word that port 0 writes in the same cycle, because
    the macro's read data is then undefined. Rules 2 and 3 and the region
    rotation guarantee it, and the buffer asserts it.
@@ -295,8 +300,14 @@ rsd_region allocates regions in rotation and keeps, for each, the SDS number,
 a dropped flag, the failed-row mask, the corrected-row count and the decoding
 outcome. It hands each SDS in order to the column decoder (``decode_valid``
 once its rows are done) and to the drain (``drain_valid`` once its rows are
-done), and frees the region when the drain reports it done. It resolves the
-reread entry of each SDS, in order, when the column decoder reports it done.
+done), and frees the region when the drain reports it done. It resolves each SDS
+that was not dropped, in order, when the column decoder reports it done.
+
+rsd_reread has four entries. A start takes the lowest free entry with the
+SDS number and ``REREAD_ENABLE``. The entry is freed at the truncation of a
+dropped SDS, at the resolution of an SDS that needs no reread, or when the
+reread is acknowledged. Entries that need a reread wait in resolution order,
+which is SDS order, and the oldest one raises the request.
 ``status_*`` show the SDS at the drain pointer, and ``sds_output_done`` pulses
 for one cycle, with ``status_*`` still showing that SDS, when the drain
 reports it done and it was not dropped.
@@ -366,7 +377,7 @@ Buffer, drain and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 rsd_buffer applies the port rules above. A row or column patch is taken
-(``ready``) when its macro's read-modify-write engine starts it, and
+(``ready``) when its macro's port 0 issues its read, and
 ``row_patch_pending`` or the lane's ``column_patch_pending`` is high from then
 until the masked write has been issued to the macro. Column reads return in
 issue order with a fixed latency of three cycles, and so do drain reads.
@@ -454,6 +465,36 @@ slot. Its second stage scans 32 rows and offers its patches, which takes
      - 80
      - 1
      - 42
+
+Port 0 of each macro carries fill writes and both kinds of patch. A patch
+uses the port for two cycles, its read and its write. With two slots a macro
+finishes at least two patches in every five cycles under continuous demand
+(two reads, one cycle for the first read's data to return, two writes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load on one macro
+     - Port 0 cycles
+     - When
+   * - Fill writes
+     - one in every two cycles
+     - the 320 cycles in which the input fills the macro's group
+   * - Row patches
+     - at most 48 in 160 (six in each of four rows)
+     - while the input fills the next two groups
+   * - Column patches
+     - at most 2 in 8 (one word for each column)
+     - while the input fills the next SDS
+
+Row patches of group g reach macros 2g and 2g+1 while the input fills groups
+g+1 and g+2, so fill writes and row patches never meet on one macro. The
+worst 40-cycle row slot then holds six row patches and five column patches,
+which take at most 27.5 cycles. On a macro that is being filled, a patch
+needs two of the free cycles between fill writes, and the column patches use
+half of what that leaves. The row Chien unit sends a row's patches within its
+40-cycle slot, so the row solver is never held and the row syndrome hand-off
+is always free when the next group ends.
 
 Clocks, resets and modes
 ------------------------

@@ -16,6 +16,7 @@ module rsd_tb;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int HELD_WORD_LIMIT = 200;
   localparam int HELD_WORD_RELEASE = 24;
+  localparam int REQUEST_DELAY = 16;
   localparam int RUN_CYCLE_LIMIT = 100000;
   localparam int APB_TIMEOUT = 100;
   localparam int ERROR_LIMIT = 5;
@@ -289,6 +290,8 @@ module rsd_tb;
   int worst_latency = -1;
   int start_cycle [SLOTS * SLOT_SDS];
   int finish_cycle [SLOTS * SLOT_SDS];
+  bit output_done [SLOTS * SLOT_SDS];
+  int request_wait = 0;
   int sds_output_total = 0;
   int model_counter [COUNTERS] = '{default: 0};
   logic [31:0] model_last_status = '0;
@@ -408,6 +411,7 @@ module rsd_tb;
       check_status(current_id);
       count_output(current_id);
       finish_cycle[current_id] = cycle;
+      output_done[current_id] = 1'b1;
       out_word_index = 0;
     end else begin
       if (out_last)
@@ -429,6 +433,16 @@ module rsd_tb;
 
   function automatic void check_reread();
     int id;
+
+    // Expect the next request soon after its SDS is out and rr_ack is low
+    if (!rr_req && !rr_ack && reread_queue.size() != 0 && output_done[reread_queue[0]]) begin
+      request_wait++;
+      if (request_wait == REQUEST_DELAY + 1)
+        fail($sformatf("no reread request for SDS %h %0d cycles after it was output with rr_ack low",
+                       sds_numbers[reread_queue[0]], REQUEST_DELAY));
+    end else begin
+      request_wait = 0;
+    end
     if (rr_req && !rr_req_previous) begin
       model_counter[COUNT_REREADS]++;
       if (rr_ack_previous)
@@ -628,6 +642,7 @@ module rsd_tb;
     epoch = reset_epoch;
     complete = 1'b0;
     reread_enable = model_reread_enable;
+    output_done[id] = 1'b0;
     for (int w = 0; w < words; w++) begin
       if (input_gap_percent > 0 && $urandom_range(99) < input_gap_percent)
         repeat ($urandom_range(3, 1)) begin
