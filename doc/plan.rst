@@ -269,6 +269,9 @@ decap excluded; a lane's row gives one of five).
      - 57,524
      - 9,031
 
+Since commit 341800c the buffer has a second patch slot on each macro, and
+it synthesizes to 7,594 cells (run r28), 49,796 for the whole block.
+
 Three things set the size. The column path needs a solver that finishes a
 mixed column in 8 cycles, so its Berlekamp-Massey and Omega steps have
 parallel GF(2^8) multipliers, and each lane holds the syndromes, Chien and

@@ -85,20 +85,25 @@ Open items
 ----------
 
 ``clk`` skew, open in releases 1.0 to 1.4, is met in both revisions
-(0.643 ns against 0.7 ns), so ``signoff/pending`` has no row. One item of
-the interface specification stays open without a failing test:
+(0.643 ns against 0.7 ns), so ``signoff/pending`` has no row. The RTL of
+this release has two faults against the interface specification, which no
+test of this release's bench shows:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Limit
-     - Best figure
+     - Rule
      - Where it stands
-   * - Both: dropped SDS's reread entry
-     - interface specification
-     - no failing test
-     - the RTL frees the entry in queue order, not at the drop
+   * - Both: row patches at the full input rate (design review CR-19)
+     - interface specification, Input stream and Decoding outcome
+     - six row errors in every row behind an SDS with F = 8 leave rows
+       uncorrected; mended in the RTL of commit 341800c, whose layout
+       (run r28) is not yet signed off
+   * - Both: reread entries freed in queue order (design review CR-20)
+     - interface specification, Reread handshake
+     - an SDS that passes or is dropped behind an unacknowledged reread
+       keeps its entry; mended in the same commit
 
 Design review CR-9, CR-10 (the tree itself is still balanced on placement
 parasitics; the trim corrects it after routing) and CR-13 are open, with

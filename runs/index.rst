@@ -2,8 +2,10 @@ Runs
 ====
 
 RTL freeze: the RTL was frozen at commit b5267b0, and runs r06 to r10 build
-that RTL. Commit fe239de changed it once, for two setup misses of r10's
-sign-off report, and run r11 builds that RTL. The die outline in the plan is
+that RTL. Commit fe239de changed it for two setup misses of r10's sign-off
+report, and run r11 builds that RTL. Commit 341800c changed it for two
+faults that failing bench tests showed (design review CR-19 and CR-20), and
+run r28 builds that RTL. The die outline in the plan is
 fixed. A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit and its run record.
 
@@ -356,6 +358,17 @@ are estimates.
      - 64,503 (ECO 64,729)
      -
      - r27-trim-release.rst
+   * - r28
+     - 341800c (two patch slots, reread entries freed at their own events), make release from a clean clone
+     - post-route stage, stopped at its clock insertion check (3.476 against 3.434 ns, diodes on a clock branch net); no sign-off
+     - +0.089 ns (post-route stage's extraction)
+     - 0
+     - +0.053 ns at the fast corner
+     -
+     -
+     -
+     -
+     - r28-patch-slots.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in

@@ -22,25 +22,21 @@ the south edge (`make unit-image`).
 
 ## Status
 
-Release 1.5 is described in `doc/release.rst`. It was built by run r27
-(`runs/r27-trim-release.rst`) with the one command `make release`, from a
-clean clone of commit f7cbffb with an empty build folder, moved to no other
-commit. Both revisions are signed off: `signoff run --record` gives
-SIGNOFF PASS on the base (29 passed) and on the ECO revision (30 passed),
-and `signoff run --release` on the base (30 passed) and on the ECO revision
-(31 passed).
-The release script passed every step and exited 0 after 5 h 0 min.
-Every target of the specification below is met in both revisions, `clk`
-skew among them for the first time, so `signoff/pending` has no row.
+The RTL at commit 341800c mends two faults of release 1.5 (design review
+CR-19 and CR-20), and it has no signed-off layout yet. Run r28
+(`runs/r28-patch-slots.rst`), `make release` on a clean clone of that
+commit, stopped in the base flow's post-route stage at its own clock
+insertion check: an antenna round put 11 diodes on a clock branch net, and
+the latest `clk` sink moved from 3.434 to 3.476 ns. No sign-off, ECO flow
+or hand-off ran on the new RTL. On the RTL alone, the bench passes all
+12 runs in both revisions, with coverage and mutants through `signoff`
+passing on commit 341800c.
 
-Against release 1.4 (run r18), the post-route stage trims the early clock
-subtrees on the routed extraction (plan, Trim of early subtrees), which
-took `clk` skew from 0.763 to 0.643 ns on sign-off's slow extraction with
-insertion staying 3.474 ns, and before its first detailed route it resizes
-the cell of an antenna pin that its routed input holds over the ratio,
-which avoids the open nets of run r24 (design review CR-16, CR-17). Run r25
-(`runs/r25-one-command-release.rst`) ran the same command on commit 440c4cc,
-without the trim, and repeated r18 in both revisions.
+Release 1.5 (`doc/release.rst`) is the last signed-off release. It was
+built by run r27 (`runs/r27-trim-release.rst`) with the one command
+`make release`, from a clean clone of commit f7cbffb, and gives SIGNOFF
+PASS with `--record` and `--release` on both revisions. Its RTL has the two
+faults above. The figures below are release 1.5's, every one from run r27.
 
 | Target | Limit | Base, r27 | ECO, r27 |
 |---|---|---|---|
@@ -63,24 +59,26 @@ without the trim, and repeated r18 in both revisions.
 | DRC, LVS | none | 0 markers, clean | 0 markers, clean |
 | Static IR drop | 3% per rail | 0.039% (estimate: typical-only SRAM model) | 0.039% (estimate) |
 
-Every figure comes from run r27, whose sign-off runs used signoff 1.6d at
-4 jobs. Power, IR drop and SRAM timing rest on the SRAM's typical-only model
-and are estimates. CI (`bash .ci/run`) passed, 14 steps, in 1,155 s on a
-clean clone of commit f7cbffb, the release commit, with an empty HOME, run
-on this machine beside runs r25 to r27 (and in 1,353 s on commit 440c4cc). Coverage and mutants are those of the
-bench, which these commits do not change.
+Every figure comes from run r27 (release 1.5, RTL of f7cbffb), whose
+sign-off runs used signoff 1.6d at 4 jobs. The bench figures of the current
+bench differ: the workload run now carries the patching case behind the
+workload. Power, IR drop and SRAM timing rest on the SRAM's typical-only
+model and are estimates. CI (`bash .ci/run`) passed, 14 steps, in 2,065 s
+on a clean clone of commit 9d5f63c with an empty HOME, beside run r28's
+flow (and in 1,155 s on commit f7cbffb, the release 1.5 commit).
 
-The RTL was frozen at commit b5267b0 and changed twice since, each time for a
-setup miss of a sign-off report: the buffer gate's enable and the fill's claim
-on port 0 (commit fe239de, r10's report) and the column gate's enable (commit
-daafa78, r11's report).
+The RTL was frozen at commit b5267b0 and changed three times since: twice
+for a setup miss of a sign-off report, the buffer gate's enable and the
+fill's claim on port 0 (commit fe239de, r10's report) and the column gate's
+enable (commit daafa78, r11's report), and once for two faults that bench
+tests written from the interface specification showed (commit 341800c,
+design review CR-19 and CR-20). Each macro's port 0 now keeps two patches in
+flight, so six row patches in every row fit beside the previous SDS's column
+patches at the full input rate, and each reread entry is freed at its own
+event, so an SDS that passes or is dropped behind an unacknowledged reread
+no longer holds its entry.
 
-Known weaknesses, found by probes and not yet covered by a failing test: the
-decoder frees a dropped SDS's reread entry in order from the head of its
-queue, not when the SDS is dropped as `doc/interface.rst` says, so a dropped
-SDS behind unacknowledged rereads holds its entry, and a full SDS after it
-waits at the input until those rereads are acknowledged. Both revisions
-keep the ID register value 0x52534401. A pin that the post-route stage's
+Known weaknesses: both revisions keep the ID register value 0x52534401. A pin that the post-route stage's
 own detailed routes leave over its antenna ratio gets only diodes, and the
 router can join a diode away from the pin's own metal island; only pins
 that the stage's input holds over their ratio are resized (design review
@@ -132,5 +130,5 @@ clean checkout at 8 threads.
 - `doc/design_review.rst`: faults found in the plan and the tests that cover
   them.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release.rst`: what release 1.4 contains and what is still open.
+- `doc/release.rst`: what release 1.5 contains and what is still open.
 - `runs/`: the table of runs and a record of each run that decided something.
