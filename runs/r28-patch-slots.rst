@@ -55,7 +55,9 @@ expected request has not risen 16 cycles after its SDS is out with
      -
      - pass
 
-A copy of rsd_reread that raises requests only every 64 cycles fails the
+On the new RTL the first word after the cut SDS waited 2 cycles (the
+truncation frees the entry one cycle before the start can use it), in both
+revisions. A copy of rsd_reread that raises requests only every 64 cycles fails the
 reread run (5 errors) and the limits run (2 errors) on the request check. A
 monitor bound into the bench by hand, and not committed, found in the
 workload run at both lane counts that a row patch waited at most 3 cycles
