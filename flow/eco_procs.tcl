@@ -293,14 +293,36 @@ proc eco_unroute {block before pins_before} {
 }
 
 # Route in detail, then repair antennas until clean, up to five rounds
-# Returns the router's violations and the antenna rounds. A margin of 10% on
-# the ratio, as at global route, since each round costs a whole detailed
-# route: without it, one of six nets failed again in a second round on run
-# r11's database. On run r12's database three rounds left two nets. Routing
-# the nets still over afresh in later rounds made the router move their
-# neighbours (13 nets over after the second such round), so the later rounds
-# only add diodes, but for a pin over its ratio in two rounds running, whose
-# cell is resized (eco_antenna_resize).
+# Returns the router's violations and the antenna rounds. Each round costs a
+# whole detailed route. Routing the nets still over afresh in later rounds
+# made the router move their neighbours (13 nets over after the second such
+# round on run r12's database), so the rounds only add diodes, but for a pin
+# over its ratio in two rounds running, whose cell is resized
+# (eco_antenna_resize). On run r12's database three rounds left two nets.
+#
+# repair_antennas destroys the detailed wire of every net that it gives a
+# diode, or whose cell its legalization moves, and routes the net globally
+# again on its own, before the router routes it in detail once more. That
+# incremental global route ignores the clock nets' layers (met3 and met4):
+# on run r28's database clock net clknet_branch_buffer_8 came back from its
+# diodes with 754 um of met1 and 516 um of met2 in place of 822 um of met3
+# and 525 um of met4, its subtree 0.23 ns later, and the stage stopped at
+# its clock insertion check. A copy of that database, with one diode joined
+# to the net and the same incremental route, put 649 um of the net's
+# 1,332 um on met1 and met2, with the layers set again or not. So each clock
+# net that a round leaves without its wire takes back its guides from
+# before the round, with those of its new guides that lie within two gcells
+# of a new or moved cell (eco_clock_guides_restore), and the router routes
+# it on the layers of its old route.
+#
+# The ratio margin is RSD_ECO_ANTENNA_MARGIN percent, 0 unless set. With a
+# margin of 10, on run r28's database, the first round gave diodes to 46
+# nets and so routed them all again, where one net was over its ratio; the
+# clock net above was over its ratio after that round's detailed route,
+# though neither its cells nor its pins had changed. Without a margin a
+# round routes again only the nets over their ratio; a net that its new
+# route leaves over the ratio again takes another round (one of six in run
+# r11 with no margin).
 proc eco_route_antennas {prefix} {
   set violations [eco_detailed_route ${prefix}first]
   set round 0
@@ -321,10 +343,101 @@ proc eco_route_antennas {prefix} {
     if {[dict size $stubborn] > 0 && [info exists ::env(RSD_ANTENNA_RESIZE)] && $::env(RSD_ANTENNA_RESIZE) == 1} {
       eco_antenna_resize $stubborn
     }
-    repair_antennas -ratio_margin 10
+    set clock_routes [eco_clock_routes [ord::get_db_block]]
+    repair_antennas -ratio_margin [expr {[info exists ::env(RSD_ECO_ANTENNA_MARGIN)] ? $::env(RSD_ECO_ANTENNA_MARGIN) : 0}]
+    eco_clock_guides_restore [ord::get_db_block] $clock_routes
     set violations [eco_detailed_route ${prefix}antenna_$round]
   }
   return [list $violations $round]
+}
+
+# Record each routed clock net: its cells' places, by pin, and its guides
+# Each guide is its layer, via layer, box and flags.
+proc eco_clock_routes {block} {
+  set routes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set places [dict create]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set places [$inst getName]/[[$iterm getMTerm] getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set routes [$net getName] [list $places [eco_guide_list $net]]
+  }
+  return $routes
+}
+
+# Return a net's guides as lists of layer, via layer, box and flags
+# The global router gives each guide a via layer, its own layer where it
+# has no via; a guide without one is set again with its own layer.
+proc eco_guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isCongested]]
+  }
+  return $guides
+}
+
+# Give each clock net that antenna repair left without its wire its guides
+# from before the repair (see eco_route_antennas), with those of its new
+# guides that lie within two gcells of a cell that is new on the net or has
+# moved. Returns the nets whose guides were set again.
+proc eco_clock_guides_restore {block routes} {
+  set tech [[ord::get_db] getTech]
+  set reach [expr {2 * [$block getGCellTileSize]}]
+  set restored 0
+  dict for {name route} $routes {
+    lassign $route places guides
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: clock net $name is gone after antenna repair"
+    }
+    if {[$net getWire] ne "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $places $pin] || [dict get $places $pin] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+    set added {}
+    foreach guide [eco_guide_list $net] {
+      lassign $guide layer via x0 y0 x1 y1
+      if {[lsearch -exact $guides $guide] >= 0} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+          lappend added $guide
+          break
+        }
+      }
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide [concat $guides $added] {
+      lassign $guide layer via x0 y0 x1 y1 term congested
+      set created [odb::dbGuide_create $net [$tech findLayer $layer] \
+        [$tech findLayer [expr {$via eq "" ? $layer : $via}]] [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $created setIsConnectedToTerm $term
+    }
+    puts "eco: clock net $name routed again after antenna repair: [llength $boxes] new or moved cells,\
+      [llength $guides] guides from before the repair and [llength $added] new guides beside those cells"
+    incr restored
+  }
+  return $restored
 }
 
 # Return the pins over an antenna ratio in a check_antennas report
