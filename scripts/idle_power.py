@@ -73,6 +73,17 @@ foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
     set key [string map {/ .} [regsub {\$[^/$]*$} $name ""]]
     if {![dict exists $activity $key]} { set key "$key\[0\]" }
+    # A register that synthesis named itself (_123_), such as a bit of a
+    # packed array that it took as an enabled flop, keeps its RTL name on the
+    # net at its Q pin
+    if {![dict exists $activity $key] && [regexp {/_[0-9]+_$} $name]} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[get_property $pin lib_pin_name] eq "Q" && $net ne ""} {
+                set key [string map {/ .} [get_full_name $net]]
+            }
+        }
+    }
     if {![dict exists $activity $key]} {
         puts $unmatched $name
         continue
@@ -312,7 +323,10 @@ def notes_before(lines, stop_ns):
 
 # The idle window is the one that the bench reports. The workload's steady
 # part runs from the first output word, when every unit has work, to the last
-# input word, found from the last SDS's latency.
+# input word of the workload case, found from its last SDS's latency. The
+# bench sends the patching case right behind the workload case ("sending 8
+# and 9 SDSs back to back"); the window ends with the workload case, so that
+# full load means the same input in every release.
 def find_window(run, lines, period):
     if "BENCH PASS" not in lines:
         raise CheckError(f"{run}: no BENCH PASS")
@@ -324,11 +338,15 @@ def find_window(run, lines, period):
     else:
         starts = re.findall(r"^([0-9.]+) ns: SDS \w+ output starts, (\d+) cycles after its last input word$",
                             "\n".join(lines), re.M)
-        sent = re.search(r"^[0-9.]+ ns: sending (\d+) SDSs back to back$", "\n".join(lines), re.M)
-        if not sent or len(starts) != int(sent.group(1)) or len(starts) < 3:
-            raise CheckError("workload: SDS count or output start lines not found")
+        sent = re.search(r"^[0-9.]+ ns: sending (\d+)(?: and (\d+))? SDSs back to back$", "\n".join(lines), re.M)
+        if not sent:
+            raise CheckError("workload: no line of the SDSs sent back to back")
+        workload = int(sent.group(1))
+        total = workload + int(sent.group(2) or 0)
+        if len(starts) != total or workload < 3:
+            raise CheckError(f"workload: {len(starts)} output start lines for {total} SDSs sent")
         begin = float(starts[0][0])
-        end = float(starts[-1][0]) - int(starts[-1][1]) * period
+        end = float(starts[workload - 1][0]) - int(starts[workload - 1][1]) * period
 
     # Move both ends a quarter period off the clock edges
     begin += period / 4
