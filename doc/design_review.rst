@@ -13,8 +13,9 @@ CR-11 to CR-14, and run r18's global-route database gave CR-10. Tracing
 trial r22's antenna net (run r23) gave CR-15 and CR-16, and run r24 gave
 CR-17 and CR-18; runs r26 and r27 changed CR-10, CR-16 and CR-17. Bench
 cases written from the interface specification's input rate and reread
-rules gave CR-19 and CR-20, two faults of the RTL. The fix column says
-which of them are still open.
+rules gave CR-19 and CR-20, two faults of the RTL, and run r28's
+post-route stage gave CR-21. The fix column says which of them are still
+open.
 
 .. list-table::
    :header-rows: 1
@@ -379,3 +380,25 @@ which of them are still open.
      - Each entry is freed at its own event (no reread needed, truncation,
        acknowledge), and requests keep SDS order.
      - bench run ``reread`` (two parts with ``rr_ack`` held low)
+   * - CR-21
+     - The post-route stage's antenna rounds route each net that
+       ``repair_antennas`` gives a diode, or leaves without its wire,
+       globally again on its own, and that incremental global route ignores
+       the clock nets' layers (met3 and met4). In run r28 a round with a
+       10% ratio margin routed 46 nets again where one was over its ratio;
+       clock branch net ``clknet_branch_buffer_8`` was over its ratio after
+       that round's detailed route, took 11 diodes in the next, and came
+       back with 754 um of met1 and 516 um of met2 in place of 822 um of
+       met3 and 525 um of met4. The latest ``clk`` sink moved from 3.434 to
+       3.476 ns, and the stage stopped at its insertion check.
+     - medium
+     - Fixed in part in commit 3c6ff35: the stage's rounds use no ratio
+       margin, and a clock net that a round leaves without its wire takes
+       back its guides from before the round, with the new guides within
+       two gcells of its new or moved cells (``eco_route_antennas``). Still
+       open: a clock net that gets diodes keeps them. In trial r29t
+       (r28's routed input, margin 10 as before) the branch net came back on
+       met3 and met4 with its 11 diodes, and the latest sink still moved
+       10 ps, to 3.444 ns, over the stage's 5 ps bound.
+     - run r29 (one round, one diode on a data net, no clock net routed
+       again, insertion 3.431 ns); trial r29t

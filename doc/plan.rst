@@ -1300,6 +1300,18 @@ extracts the stage's routed database, repairs setup and hold with every
 unchanged net on its extracted values, routes the changed nets with the
 same antenna rounds, and fails unless every slack ends at zero or above.
 
+Both stages' antenna rounds route each net that ``repair_antennas`` gives a
+diode, or leaves without its wire, globally again on its own, and that
+incremental route ignores the clock nets' layers (design review CR-21). The
+rounds therefore use no ratio margin, so that only the nets over their
+ratio are routed again, and a clock net left without its wire takes back
+its guides from before the round, with the new guides within two gcells of
+its new or moved cells (``eco_route_antennas`` in ``flow/eco_procs.tcl``).
+A clock net that needs diodes still gets them: in trial r29t eleven diodes
+on a branch net, routed again on met3 and met4, took the latest ``clk``
+sink 10 ps later, over the stage's 5 ps bound, so such a net stops the
+stage.
+
 In run r14 the stage sized up 4 drivers, buffered one branch, delayed 24
 groups of port registers, and took the port skew of ``clk`` from r13's
 0.629 ns to 0.316 ns and the tree's insertion and skew from 4.178 and

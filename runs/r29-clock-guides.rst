@@ -1,0 +1,112 @@
+r29: release 1.6, clock nets kept on their layers through the antenna rounds
+============================================================================
+
+Run r29 is ``make release RELEASE_RESUME=1`` in run r28's clone, with
+r28's build folder, moved to commit 3c6ff35 at 22:41 UTC. Commit 3c6ff35
+changes only the post-route stage's antenna rounds
+(``flow/eco_procs.tcl``, design review CR-21). The flow's stamps of r28's
+stages up to detailed route and fill were recorded before the move, so the
+run took r28's fill database (RTL of 341800c, flow as at 341800c) and
+restarted from the post-route stage, as ``make`` does for a checkout whose
+changed inputs start there. Trial r29t ran the post-route stage beside it
+on the same input. CI ran beside both.
+
+The cause of r28's stop
+-----------------------
+
+``repair_antennas`` destroys the wire of each net that it gives a diode, or
+whose cell its legalization moves, and routes the net globally again before
+the detailed router routes it once more. That incremental global route
+ignores the clock nets' layers (met3 and met4, stored in the database):
+
+- in r28's stopped database, ``clknet_branch_buffer_8`` has 754 um of met1
+  and 516 um of met2 (``report_wire_length``), where r28's fill database
+  has 822 um of met3, 525 um of met4 and 8 um of met2;
+- on a copy of r28's fill database, one diode joined to that net inside
+  ``global_route -start_incremental`` and ``-end_incremental`` gave a
+  global route of 1,332 um with 248 um on met1 and 400 um on met2, the same
+  with ``set_routing_layers -signal met1-met4 -clock met3-met4`` given
+  again first.
+
+The first antenna round of r28 used a ratio margin of 10%, and
+``repair_antennas`` found 46 nets over the margin (58 diodes) where
+``check_antennas`` found one over its ratio. The branch net was over its
+ratio after that round's detailed route, with neither cells nor pins
+changed, took 11 diodes in the next round and came back on met1 and met2.
+
+The change
+----------
+
+- The stage's rounds use no ratio margin (``RSD_ECO_ANTENNA_MARGIN``, 0
+  unless set), so that only nets over their ratio are routed again.
+- Each clock net that a round leaves without its wire takes back its
+  guides from before the round, with the new guides within two gcells of
+  its new or moved cells (``eco_clock_guides_restore``), and the detailed
+  router reads them at its next call. Tested by hand on a copy of r28's
+  fill database: a clock net with its wire destroyed, one diode joined and
+  two new met1 guides, one beside the diode and one 313 um away, came back
+  with its 27 guides and the one beside the diode.
+
+Trial r29t: the old margin with the guides kept
+-----------------------------------------------
+
+The post-route stage at commit 3c6ff35 with ``RSD_ECO_ANTENNA_MARGIN=10``,
+at 6 threads, on r28's fill database, in a work folder of its own. It
+repeated r28's stage up to its second antenna round: 46 nets and 58 diodes
+in round 1, which took five leaf clock nets' wires (their guides were set
+again), then 13 diodes in round 2, 11 of them on ``clknet_branch_buffer_8``,
+whose guides were set again:
+
+::
+
+    eco: clock net clknet_branch_buffer_8 routed again after antenna repair: 11 new or moved cells, 27 guides from before the repair and 13 new guides beside those cells
+    eco: after repair: setup WNS 0.088 ns slow, 4.195 ns fast, TNS 0.000 ns, hold WNS 0.298 ns slow, 0.053 ns fast, ...
+    eco clock: after repair: insertion delay 3.444 ns, earliest 2.802 ns, mean 3.143 ns, ...
+    Error: eco_route.tcl, 211 eco: clock insertion 3.443732, 3.433913 before
+
+The branch net came back with 796 um of met3, 406 um of met4, 140 um of met2
+and 26 um of met1, and the latest sink 10 ps later instead of 42 ps, still
+over the stage's 5 ps bound. The guides keep a rerouted clock net on its
+layers, but its diodes and their access still cost delay (design review
+CR-21, still open in part).
+
+The post-route stage of r29
+---------------------------
+
+::
+
+    eco: after repair: setup WNS 0.090 ns slow, 4.191 ns fast, TNS 0.000 ns, hold WNS 0.292 ns slow, 0.051 ns fast, ...
+    eco clock: after repair: insertion delay 3.431 ns, earliest 2.802 ns, mean 3.142 ns, port registers -0.340 to +0.227 ns from the mean (0 beyond 0.40 ns), ...
+    eco: detailed route left 0 violations after 1 antenna rounds
+
+With no margin the first round found one net over its ratio and gave it one
+diode; no clock net lost its wire, and the stage took 35.5 min (r28's:
+55). The trim found no subtree early enough to delay. The touch-up
+buffered the one data net left over a limit (20.1 min), and the finish
+stage wrote the GDS: the base flow step took 63 min from the post-route
+stage on.
+
+Base sign-off
+-------------
+
+``signoff run signoff/rsd.toml --record``: SIGNOFF PASS, 29 passed, setup
++0.090 ns at the slow corner and hold +0.051 ns at the fast corner on
+sign-off's extraction, 0 router violations, 0 DRC markers, LVS clean. The
+``--release`` run: SIGNOFF PASS, 30 passed. Hand-off views: PASS.
+
+The release script's base figure step stopped at ``scripts/idle_power.py``
+(exit 2, "workload: SDS count or output start lines not found"): the bench's
+workload run now sends the patching case behind the workload and prints
+"sending 8 and 9 SDSs back to back", which the script did not read. Read,
+it then failed its own bound on registers with simulated activity (8,997 of
+9,533, 94.38%, against 98%): synthesis names 536 registers itself (the
+buffer's packed slot values, 512 of them, and bits of the reread, row Chien
+and row syndrome units), and their RTL names stand only on the nets at
+their Q pins. Commit 06a7dd7 reads both lines and matches such registers by
+their Q net, and keeps the full-load window on the workload case. At that
+commit ``make figures VARIANT=base``, run by hand in r29's clone, passed
+every script: utilization 50.38%, 67,406 cells, ``clk`` insertion 3.431 ns
+and skew 0.629 ns, ``pclk`` 0.852 and 0.015 ns, idle against full load 5.5%
+(estimate) with 9,525 of 9,533 registers matched, scan flush of 9 chains
+(1,184 to 1,185 flops a core chain), four-state reset 2,195 checks. With
+``--idle-run workload`` the script failed as it must (100.0%, exit 1).
