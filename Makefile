@@ -205,9 +205,18 @@ $(ECO_RESULTS)/6_0_eco_repair.odb: $(ECO_RESULTS)/5_eco_layout.odb eco/eco_repai
 
 # The base's touch-up stage on the repaired ECO layout: its antenna rounds
 # load long nets after its repair (run r15: two data pins at 0.77 ns of
-# slew on its last extraction)
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_repair.odb flow/eco_touchup.tcl flow/eco_procs.tcl
+# slew on its last extraction). It runs twice, each pass in a session of
+# its own: the first may leave data nets over a limit, no more than its
+# input had, and the second must leave none (run r29: the first pass's
+# reroute put one more net over; flow/eco_touchup.tcl). A pass whose input
+# has nothing short writes its input unchanged.
+$(ECO_RESULTS)/6_0_eco_touchup.odb: $(ECO_RESULTS)/6_0_eco_repair.odb flow/eco_touchup.tcl flow/eco_procs.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=eco_touchup \
+	  RSD_ECO_INPUT=$< RSD_ECO_OUTPUT=$@ RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc RSD_TOUCHUP_ESTIMATE=placement \
+	  RSD_TOUCHUP_FIRST_PASS=1
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_touchup.odb flow/eco_touchup.tcl flow/eco_procs.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=eco_touchup_2 \
 	  RSD_ECO_INPUT=$< RSD_ECO_OUTPUT=$@ RSD_ECO_SDC=$(FLOW_ROOT)/flow/rsd_func.sdc RSD_TOUCHUP_ESTIMATE=placement
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc

@@ -117,8 +117,17 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 # Every slack must end at zero or above and no data net may stay over a
 # limit, whatever the input's, and routing and antennas must be no worse
 # than the input's. A fault renames the database so that no later stage
-# takes it.
+# takes it. A first pass (RSD_TOUCHUP_FIRST_PASS=1, the ECO flow's) may
+# leave data nets over a limit, no more than its input had, for a second
+# pass in a session of its own: in run r29's ECO flow the touch-up buffered
+# the input's six nets over a limit, and its reroute of them left another
+# net, with an antenna diode, at 0.76 ns of slew against 0.75 ns. A second
+# repair in the same session would come after a detailed route, which the
+# stage avoids (design review CR-17).
 set floor [dict replace $input_state setup_slow 0 setup_fast 0 hold_slow 0 hold_fast 0 data_nets 0]
+if {[info exists ::env(RSD_TOUCHUP_FIRST_PASS)] && $::env(RSD_TOUCHUP_FIRST_PASS) == 1} {
+  dict set floor data_nets [dict get $input_state data_nets]
+}
 set faults [eco_faults $floor $output_state $violations $antennas]
 if {[llength $faults] > 0} {
   file rename -force $::env(RSD_ECO_OUTPUT) [file rootname $::env(RSD_ECO_OUTPUT)]_failed.odb
