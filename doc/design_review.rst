@@ -14,8 +14,8 @@ trial r22's antenna net (run r23) gave CR-15 and CR-16, and run r24 gave
 CR-17 and CR-18; runs r26 and r27 changed CR-10, CR-16 and CR-17. Bench
 cases written from the interface specification's input rate and reread
 rules gave CR-19 and CR-20, two faults of the RTL, and run r28's
-post-route stage gave CR-21. The fix column says which of them are still
-open.
+post-route stage gave CR-21 and its ECO flow CR-22. The fix column says
+which of them are still open.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +402,15 @@ open.
        10 ps, to 3.444 ns, over the stage's 5 ps bound.
      - run r29 (one round, one diode on a data net, no clock net routed
        again, insertion 3.431 ns); trial r29t
+   * - CR-22
+     - The touch-up repairs only the nets over a limit on its input's
+       extraction, then routes them again, and the reroute can put an
+       untouched neighbour over: in run r29's ECO flow it buffered six nets
+       and left ``g_lane[1].u_lane/eco_net_20``, which carries an antenna
+       diode, at 0.76 ns of slew against 0.75 ns, and the flow stopped.
+     - medium
+     - The ECO's touch-up runs in two passes, each in a session of its own
+       (commit 89374f2): the first may leave no more nets over a limit than
+       its input had, the second must leave none. The base's touch-up keeps
+       one pass, and a third pass is not provided for.
+     - run r29's ECO flow (the second pass buffered the one net)

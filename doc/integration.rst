@@ -7,12 +7,12 @@ the buffer manager, which takes the output stream on the east. APB and the
 reread handshake come from the north, and the clock, resets and test ports
 from the south.
 
-The figures in these notes come from run r27 (release 1.5, its sign-off runs
+The figures in these notes come from run r29 (release 1.6, its sign-off runs
 ``rsd-base`` and ``rsd-eco`` and the views that ``make handoff`` wrote from
-its databases) unless another run is named. Release 1.5 trims the early
-leaves of the core clock's tree after routing, which moves the clock
-arrivals by 1 to 2 ps on the mean and raises the earliest. The pins, the
-outline and the port budgets are those of release 1.3.
+its databases) unless another run is named. Release 1.6 changes the RTL of
+the buffer's port 0 and of the reread entries, so its layout is a new run
+of the base, and the clock arrivals moved by up to 42 ps from release 1.5's.
+The pins, the outline and the port budgets are those of release 1.3.
 
 Clocks and resets
 -----------------
@@ -45,30 +45,30 @@ balance to.
      - ``clk`` earliest to latest in the timing model
      - ``pclk`` mean arrival at the registers
    * - ss_100C_1v60
-     - 2.897 ns
-     - 2.626 to 3.239 ns
-     - 0.564 ns
+     - 2.923 ns
+     - 2.599 to 3.197 ns
+     - 0.588 ns
    * - tt_025C_1v80
-     - 1.621 ns
-     - 1.486 to 1.811 ns
-     - 0.325 ns
+     - 1.634 ns
+     - 1.428 to 1.797 ns
+     - 0.341 ns
    * - ff_n40C_1v95
-     - 1.071 ns
-     - 0.988 to 1.187 ns
-     - 0.224 ns
+     - 1.079 ns
+     - 0.946 to 1.185 ns
+     - 0.234 ns
 
-The figures are those of the base in run r27 (release 1.4's, run r18:
-2.895, 1.620 and 1.070 ns on the mean, earliest 2.512, 1.387 and 0.922 ns),
-and the ECO revision's mean arrivals are 2.898, 1.621 and 1.071 ns. Every figure is a rising edge
+The figures are those of the base in run r29 (release 1.5's, run r27:
+2.897, 1.621 and 1.071 ns on the mean, earliest 2.626, 1.486 and 0.988 ns),
+and the ECO revision's mean arrivals are given by its hand-off once written (its sign-off run reads 2.993 ns for ``clk`` at ss_100C_1v60, as the base). Every figure is a rising edge
 from the clock pin, with the SDC's 5% derate. The mean arrivals are printed
 by the sessions that write the timing models and listed in the hand-off's
 manifest. The ranges are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which leave out the macros' clock pins. Sign-off
 reads its mean arrivals with a buf_4 driving each clock pin, as its SDC sets,
-and so gives 2.967 ns for ``clk`` at ss_100C_1v60. On sign-off's slow-corner
-extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 3.474 ns
+and so gives 2.993 ns for ``clk`` at ss_100C_1v60. On sign-off's slow-corner
+extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 3.431 ns
 with the macros counted, within the specification's 3.5 ns, and a skew of
-0.643 ns in both revisions, within its 0.7 ns. The ECO revision keeps
+0.629 ns, within its 0.7 ns, in the base; the ECO revision reads the same 3.431 and 0.629 ns. The ECO revision keeps
 the base's tree, and its new flops hang on existing leaves.
 
 Port timing
@@ -196,19 +196,19 @@ directly. Chains 0 to 7 are on ``clk`` and chain 8 on ``pclk``.
      - Ports
    * - 0 to 7
      - clk
-     - 1,126 each, 1,127 in chain 3
+     - 1,184 each, 1,185 in chain 3
      - scan_in[0] to [7], scan_out[0] to [7]
    * - 8
      - pclk
      - 60
      - scan_in[8], scan_out[8]
 
-Every one of the 9,069 flops is a scan flop and in a chain, and no chain
-inverts. The SRAMs are in no chain. The figures come from ``make scan-flush``
-on r11's 6_final.odb, which also shifted a pattern through every chain. The
-chains were stitched by placement, so their order and lengths differ from
-run to run (r27: 1,126 or 1,127 flops a core chain), and the ECO revision
-adds flops to them (r27's ECO: up to 1,140).
+Every one of the base's 9,533 flops is a scan flop and in a chain, and no
+chain inverts. The SRAMs are in no chain. The figures come from the scan
+flush script on r29's base 6_final.odb, which also shifted a pattern through
+every chain. The chains were stitched by placement, so their order and
+lengths differ from run to run (r27: 1,126 or 1,127 flops a core chain),
+and the ECO revision adds flops to them (r29's ECO: 1,184 to 1,193, 9,555 flops).
 
 Timing views and corners
 ------------------------
@@ -337,23 +337,12 @@ beside the base's.
 Open items
 ----------
 
-Both revisions are signed off: their sign-off runs of r27 gave SIGNOFF
-PASS, and no item stands on the pending list. The item below was open in
-release 1.4 and is met since release 1.5:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Revision
-     - r18 figure, r27 figure
-     - Limit
-     - What it means at the chip
-   * - clock skew of ``clk``
-     - both
-     - 0.763 ns; 0.643 ns (insertion 3.474 ns in both, within its 3.5 ns)
-     - 0.7 ns
-     - balance to the figures under Clock insertion delay
+The base is signed off: its sign-off runs of r29 gave SIGNOFF PASS with
+``--record`` and ``--release``. The ECO revision's ``--record`` run gave
+SIGNOFF PASS; its ``--release`` run and hand-off views had not ended when
+these notes were written (run r29's record). No item stands on the pending
+list. ``clk`` skew is 0.629 ns in both revisions, within the specification's
+0.7 ns (0.763 ns in release 1.4, 0.643 ns in release 1.5).
 
 The SRAM's timing at the slow and fast corners is an estimate in every view.
 

@@ -1,18 +1,28 @@
-Release 1.5
+Release 1.6
 ===========
 
-Release 1.5 of ``rsd`` is built from commit f7cbffb by run r27
-(``runs/r27-trim-release.rst``), the one command ``make release`` on a
-clean clone of that commit with an empty build folder, moved to no other
-commit. The commits after f7cbffb up to this file's change hold only
-documents, run records, pictures and ``runs/signoff.csv`` as ``--record``
-wrote it. The release holds both revisions of the block: the base, for
-current customers, and the ECO revision for the drive customer (interface
-specification, ECO revision). Both revisions are signed off: ``signoff run`` gives SIGNOFF PASS on each, and so does ``signoff run --release``, and every target of the specification is met in both. This file gives what
-the release contains, how it was built and judged, and every item still
-open with its best figure. Releases 1.0 to 1.4 (runs r13, r14, r15, r16 and
-r18) are described in the same file at their commits; release 1.4 is
-commit 7cfb74c's build, described at commit fb92f6c.
+Release 1.6 of ``rsd`` is built by run r29 (``runs/r29-clock-guides.rst``):
+``make release RELEASE_RESUME=1`` in the clone and build folder of run r28,
+moved to commit 3c6ff35, which restarted from the post-route stage on r28's
+fill database. That database is r28's ``make release`` from a clean clone
+of commit 341800c, whose RTL, constraints and flow up to the fill are those
+of 3c6ff35; commit 3c6ff35 changes only the post-route stage's antenna
+rounds. The clone then moved to commit 06a7dd7 (the idle power script
+alone) after the base's figure step, and to commit 89374f2 (the ECO flow's
+touch-up in two passes) before the ECO steps. The commits after 3c6ff35 up
+to this file's change hold only those two changes, documents, run records,
+pictures and ``runs/signoff.csv`` as ``--record`` wrote it. The release holds both
+revisions of the block: the base, for current customers, and the ECO
+revision for the drive customer (interface specification, ECO revision).
+The base is signed off: ``signoff run`` gives SIGNOFF PASS on it with
+``--record`` and with ``--release``, and every target of the specification
+is met. The ECO revision gives SIGNOFF PASS with ``--record`` and meets every
+target; its ``--release`` run and hand-off views had not ended at this
+file's commit. This file gives what the release contains, how it was
+built and judged, and every item still open with its best figure. Releases
+1.0 to 1.5 (runs r13, r14, r15, r16, r18 and r27) are described in the same
+file at their commits; release 1.5 is commit f7cbffb's build, described at
+commit a058396.
 
 Contents
 --------
@@ -41,7 +51,7 @@ Contents
      - ``signoff/rsd.toml``, ``signoff/rsd_eco.toml`` with
        ``signoff/rsd_eco_frozen.toml``, ``signoff/pending``
    * - Hand-off views of both revisions (written and checked from run
-       r27's databases: PASS for each)
+       r29's databases: PASS for the base; the ECO revision's not ended at this file's commit)
      - ``make handoff``, into ``build/handoff/base`` and ``build/handoff/eco``
    * - Documents
      - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``,
@@ -52,21 +62,26 @@ Layouts, netlists, SPEF, Liberty and GDS are built, never committed.
 How it was built and judged
 ---------------------------
 
-``make release`` ran the base flow to GDS, then the base's ``signoff run
+``make release`` runs the base flow to GDS, then the base's ``signoff run
 --record``, figure scripts, ``signoff run --release`` and hand-off views
 beside the ECO flow, then the same four steps on the ECO revision, each
-sign-off run with its own output folder at 4 jobs, and reported every
-verdict and figure (``scripts/release.sh``). Every step passed, and the script exited 0 after 5 h 0 min.
+sign-off run with its own output folder at 4 jobs, and reports every
+verdict and figure (``scripts/release.sh``). In run r29 the base flow step
+ran from the post-route stage on. The base's steps passed, but for its
+figure step, which stopped at the idle power script (it did not read the
+bench's new workload output) and passed at commit 06a7dd7 when run again.
+The ECO flow stopped at its touch-up (design review CR-22); after commit
+89374f2 the ECO steps ran by hand in the script's order: the ECO flow, its
+``--record`` run and figures passed, and its ``--release`` run and hand-off
+views started at 04:04 UTC.
 
-Against release 1.4, the post-route stage trims the early clock subtrees on
-its own extraction of the routed database (plan, Trim of early subtrees):
-13 delay cells in r27, which took the earliest ``clk`` sink from 2.712 to
-2.831 ns and skew from 0.763 to 0.643 ns on sign-off's slow extraction,
-insertion staying 3.474 ns. Before its first detailed route the stage gives
-a larger cell to an antenna pin that its routed input holds over the ratio
-with a diode on the net (one or4_1 to or4_4 in r27; design review CR-16,
-CR-17), and the stage and its touch-up fail on any net left over its
-antenna ratio (CR-15).
+Against release 1.5 the RTL keeps two patches in flight on each macro's
+port 0 and frees each reread entry at its own event (design review CR-19,
+CR-20), and the post-route stage's antenna rounds use no ratio margin and
+give each clock net that a round leaves without its wire its guides from
+before the round (CR-21). In r29 the stage's one antenna round gave one
+diode to one data net, no clock net was routed again, and ``clk`` insertion
+stayed at 3.431 ns with skew 0.629 ns on sign-off's slow extraction.
 
 .. list-table::
    :header-rows: 1
@@ -79,31 +94,28 @@ antenna ratio (CR-15).
      - SIGNOFF PASS: 30 passed
    * - ECO
      - SIGNOFF PASS: 30 passed
-     - SIGNOFF PASS: 31 passed
+     - not ended at this commit
 
 Open items
 ----------
 
-``clk`` skew, open in releases 1.0 to 1.4, is met in both revisions
-(0.643 ns against 0.7 ns), so ``signoff/pending`` has no row. The RTL of
-this release has two faults against the interface specification, which no
-test of this release's bench shows:
+``signoff/pending`` has no row. The two faults of release 1.5's RTL
+(design review CR-19, CR-20) are mended in this release's RTL, and the
+bench's ``workload`` (case ``patching``) and ``reread`` runs show each, in
+both revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Rule
      - Where it stands
-   * - Both: row patches at the full input rate (design review CR-19)
-     - interface specification, Input stream and Decoding outcome
-     - six row errors in every row behind an SDS with F = 8 leave rows
-       uncorrected; mended in the RTL of commit 341800c, whose layout
-       (run r28) is not yet signed off
-   * - Both: reread entries freed in queue order (design review CR-20)
-     - interface specification, Reread handshake
-     - an SDS that passes or is dropped behind an unacknowledged reread
-       keeps its entry; mended in the same commit
+   * - Post-route stage: diodes on a clock net (design review CR-21)
+     - a clock net that the stage's antenna rounds give diodes keeps
+       them; in trial r29t eleven diodes took the latest ``clk`` sink
+       10 ps later, and the stage stops at its 5 ps bound on such a net.
+       It did not arise in r29, whose rounds put no diode on a clock net
+   * - ECO flow's antenna rounds (``eco/eco_repair.tcl``)
+     - still a ratio margin of 10% and no guides kept for clock nets
 
 Design review CR-9, CR-10 (the tree itself is still balanced on placement
 parasitics; the trim corrects it after routing) and CR-13 are open, with
@@ -121,17 +133,17 @@ its sign-off run's slow SPEF:
    :header-rows: 1
 
    * - Path
-     - Base, r18
-     - ECO, r18
      - Base, r27
      - ECO, r27
+     - Base, r29
+     - ECO, r29
    * - From the bank mode flops
-     - 2.735 ns
-     - 2.731 ns
      - 2.734 ns
      - 2.746 ns
+     - 3.898 ns
+     - 3.842 ns
    * - Into the bank mode flops
      - 1.759 ns
-     - 1.550 ns
-     - 1.759 ns
      - 1.551 ns
+     - 1.479 ns
+     - 0.800 ns

@@ -5,7 +5,7 @@ RTL freeze: the RTL was frozen at commit b5267b0, and runs r06 to r10 build
 that RTL. Commit fe239de changed it for two setup misses of r10's sign-off
 report, and run r11 builds that RTL. Commit 341800c changed it for two
 faults that failing bench tests showed (design review CR-19 and CR-20), and
-run r28 builds that RTL. The die outline in the plan is
+runs r28 and r29 build that RTL. The die outline in the plan is
 fixed. A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit and its run record.
 
@@ -369,10 +369,21 @@ are estimates.
      -
      -
      - r28-patch-slots.rst
+   * - r29
+     - 3c6ff35 (clock nets keep their guides in the antenna rounds, no ratio margin), make release resumed on r28's fill database; ECO steps by hand at 89374f2; release 1.6; trial r29t (margin 10): insertion 3.444 ns, stopped
+     - base signed off (record and release runs); ECO record run SIGNOFF PASS, its release run not ended at the record's commit; clk insertion 3.431 ns, skew 0.629 ns in both
+     - +0.090 ns (sign-off; ECO +0.072 ns)
+     - 0
+     - +0.051 ns at the fast corner
+     -
+     - 0 markers
+     - 67,406 (ECO 67,651)
+     -
+     - r29-clock-guides.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in
 r10-repair-at-global-route.rst, r11-designed-clock-tree.rst,
 r12-post-route-repair.rst, r13-release.rst, r14-clock-repair.rst,
 r15-touch-up.rst, r16-eco-release.rst, r18-clock-tree-release.rst,
-r25-one-command-release.rst and r27-trim-release.rst.
+r25-one-command-release.rst, r27-trim-release.rst and r29-clock-guides.rst.

@@ -110,3 +110,73 @@ and skew 0.629 ns, ``pclk`` 0.852 and 0.015 ns, idle against full load 5.5%
 (estimate) with 9,525 of 9,533 registers matched, scan flush of 9 chains
 (1,184 to 1,185 flops a core chain), four-state reset 2,195 checks. With
 ``--idle-run workload`` the script failed as it must (100.0%, exit 1).
+
+The ECO flow
+------------
+
+The ECO flow ran beside the base's sign-off from 23:44. The frozen table
+that ``eco_patch.py`` wrote from the base's final database matched the
+committed one (22 new flops, 10 swept cells; it had been written from r28's
+global-route database). The patch placed 136 cells. The ECO repair
+(``eco/eco_repair.tcl``, its own antenna rounds with a ratio margin of 10%:
+68 diodes, then 3) ended at 248 cells added and moved, setup +0.062 ns, 0
+router and 0 antenna violations, with six data nets over a slew or
+capacitance limit. Its detailed routes took about 25 minutes each at the
+flow's 3 ECO threads.
+
+The touch-up buffered those six nets (five buf_16 and one design repair)
+and routed them again, and then stopped the flow at its own check:
+
+::
+
+    eco: after touch-up: setup WNS 0.072 ns slow, 4.197 ns fast, TNS 0.000 ns, hold WNS 0.292 ns slow, 0.051 ns fast, nets over a slew or capacitance limit: 1 data, 0 clock, ...
+    eco: after touch-up: data net over its limit: g_lane[1].u_lane/eco_net_20
+    Error: eco_touchup.tcl, 126 eco touch-up: 1 data nets over their limits, 0 before
+
+``u_column_control/eco_cell_15/A2`` and ``ANTENNA_3848/DIODE`` on that net
+read 0.76 ns of slew against 0.75 ns. The net was not among the six and was
+not changed: the reroute of its neighbours moved it over. The release
+script reported the ECO steps as not run and exited 1 at 02:13.
+
+Commit 89374f2 runs the ECO's touch-up in two passes, each in a session of
+its own: the first may leave no more data nets over a limit than its input
+had, the second must leave none (a second repair in one session would come
+after a detailed route, design review CR-17). The first pass's database is
+the stopped touch-up's output, renamed ``6_0_eco_touchup.odb``: the change
+alters only that pass's verdict, and the pass repeats at a fixed thread
+count. Resuming the release script would have made the base's stamps
+rebuild its touch-up, whose script changed only for the ECO's first pass,
+so the ECO steps of the script ran by hand in its order and with its
+arguments, from 02:27 (``make eco-flow``, ``signoff run signoff/rsd_eco.toml
+--record``, ``make figures VARIANT=eco``, the ``--release`` run with its own
+``--out``, ``make handoff-eco``).
+
+The second touch-up pass buffered ``eco_net_20`` with a buf_16 and left no
+net over a limit (setup +0.072 ns, hold +0.051 ns on its extraction, 0
+router violations), and the ECO flow passed in 38 min: every one of the
+10,148 endpoints matched the resynthesized netlist, and the scan flush
+passed 9 chains (1,184 to 1,193 flops a core chain, 9,555 flops).
+
+ECO sign-off
+------------
+
+``signoff run signoff/rsd_eco.toml --record``: SIGNOFF PASS, 30 passed,
+setup +0.072 ns, hold +0.051 ns, 184 cells changed (limit 300), 0 DRC
+markers, LVS clean. ``make figures VARIANT=eco`` (commit 89374f2) passed
+every script: utilization 50.42%, 67,651 cells, ``clk`` insertion 3.431 ns
+and skew 0.629 ns, idle against full load 5.5% (estimate), scan flush,
+four-state reset (2,195 checks). ``eco/eco_slack.tcl`` by hand at the slow
+corner on each revision's sign-off SPEF: from the bank mode flops
++3.898 ns (base) and +3.842 ns (ECO), into them +1.479 and +0.800 ns.
+
+The ECO's ``--release`` run and hand-off views started at 04:04 UTC and had
+not ended when this record was written.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 3c6ff35 with an empty HOME:
+14 passed in 2,204 s, beside the post-route stage and trial r29t. It was
+not run on the later commits, which change the idle power script, the ECO
+flow's touch-up and documents; CI runs neither that script nor the ECO
+flow.

@@ -12,81 +12,87 @@ and counts them on APB.
 
 ![Units of the routed block](doc/images/units.png)
 
-The picture shows the base's routed database of run r27 (commit f7cbffb)
-with its units by colour: the three macro rows, the row path in the north,
-the column solver and register file in the north-east, most of the column
-lanes' cells in the west zone (run r20 measured them fenced in the east and
-kept them west), the buffer's logic in the channels, and the clock tree's
-root, trunk and branch nets fanning out from the clock pin at the centre of
-the south edge (`make unit-image`).
+The picture shows the base's routed database of run r29 (commit 3c6ff35,
+RTL of 341800c) with its units by colour: the three macro rows, the row path
+in the north, the column solver and register file in the north-east, most
+of the column lanes' cells in the west zone (run r20 measured them fenced in
+the east and kept them west), the buffer's logic in the channels, and the
+clock tree's root, trunk and branch nets fanning out from the clock pin at
+the centre of the south edge (`make unit-image`).
 
 ## Status
 
-The RTL at commit 341800c mends two faults of release 1.5 (design review
-CR-19 and CR-20), and it has no signed-off layout yet. Run r28
-(`runs/r28-patch-slots.rst`), `make release` on a clean clone of that
-commit, stopped in the base flow's post-route stage at its own clock
-insertion check: an antenna round put 11 diodes on a clock branch net, and
-the latest `clk` sink moved from 3.434 to 3.476 ns. No sign-off, ECO flow
-or hand-off ran on the new RTL. On the RTL alone, the bench passes all
-12 runs in both revisions, with coverage and mutants through `signoff`
-passing on commit 341800c.
+Release 1.6 (`doc/release.rst`) is built by run r29
+(`runs/r29-clock-guides.rst`): `make release RELEASE_RESUME=1` in run r28's
+clone and build folder, moved to commit 3c6ff35, which restarted from the
+post-route stage on r28's fill database (RTL of 341800c). Its RTL mends the
+two faults of release 1.5 (design review CR-19 and CR-20), and commit
+3c6ff35 keeps the clock nets on their layers through the post-route stage's
+antenna rounds (CR-21), where run r28 had stopped. The base gives SIGNOFF
+PASS with `--record` and `--release`, and its hand-off views pass their
+checks. The ECO revision, made again on that base, gives SIGNOFF PASS with
+`--record`; its `--release` run and hand-off views started at 04:04 UTC
+and had not ended at this commit (the run record gives their outcome once
+they end). Release 1.5 (RTL of f7cbffb, run r27) is the last release with
+both revisions signed off with `--release`.
 
-Release 1.5 (`doc/release.rst`) is the last signed-off release. It was
-built by run r27 (`runs/r27-trim-release.rst`) with the one command
-`make release`, from a clean clone of commit f7cbffb, and gives SIGNOFF
-PASS with `--record` and `--release` on both revisions. Its RTL has the two
-faults above. The figures below are release 1.5's, every one from run r27.
-
-| Target | Limit | Base, r27 | ECO, r27 |
+| Target | Limit | Base, r29 | ECO, r29 |
 |---|---|---|---|
 | Input throughput, bench `workload` | 4.0 bytes/cycle | 4.000 | 4.000 |
-| First byte after last input | 2,000 cycles | 373 | 373 |
-| Setup slack, slow corner, sign-off extraction | 0 | +0.096 ns | +0.045 ns |
-| Hold slack, fast corner | 0 | +0.065 ns | +0.065 ns |
+| First byte after last input | 2,000 cycles | 455 | 455 |
+| Setup slack, slow corner, sign-off extraction | 0 | +0.090 ns | +0.072 ns |
+| Hold slack, fast corner | 0 | +0.051 ns | +0.051 ns |
 | Slew and capacitance over the limits | 0 pins | 0 | 0 |
-| Clock pin slew at typical | 150 ps | 118.98 ps | 118.98 ps |
-| Port skew of `clk`, slow corner | 0.5 ns | 0.320 ns | 0.319 ns |
-| Clock insertion of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns | 3.474 ns | 3.474 ns |
-| Clock skew of `clk`, same | 0.7 ns | 0.643 ns | 0.643 ns |
+| Clock pin slew at typical | 150 ps | 125.42 ps | 125.44 ps |
+| Port skew of `clk`, slow corner | 0.5 ns | 0.324 ns | 0.325 ns |
+| Clock insertion of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns | 3.431 ns | 3.431 ns |
+| Clock skew of `clk`, same | 0.7 ns | 0.629 ns | 0.629 ns |
 | Die area | 6.31 mm2 | 6.308 mm2 | 6.308 mm2 (outline frozen) |
-| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 | 64,503 | 64,729 |
-| ECO cells added plus moved (sign-off's count of changed cells) | 300 | | 181 |
-| Utilization after routing | 70% | 49.83% | 49.87% |
+| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 | 67,406 | 67,651 |
+| ECO cells added plus moved (sign-off's count of changed cells) | 300 | | 184 |
+| Utilization after routing | 70% | 50.38% | 50.42% |
 | Idle standard-cell power against full load | 15% | 5.5% (estimate) | 5.5% (estimate) |
-| Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,126 to 1,127 flops a core chain) | pass (1,126 to 1,140) |
+| Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,184 to 1,185 flops a core chain) | pass (1,184 to 1,193) |
 | Four-state reset simulation | no unknown control output | pass (2,195 checks) | pass (2,195 checks) |
 | DRC, LVS | none | 0 markers, clean | 0 markers, clean |
-| Static IR drop | 3% per rail | 0.039% (estimate: typical-only SRAM model) | 0.039% (estimate) |
+| Static IR drop | 3% per rail | 0.040% (estimate: typical-only SRAM model) | 0.040% (estimate) |
 
-Every figure comes from run r27 (release 1.5, RTL of f7cbffb), whose
-sign-off runs used signoff 1.6d at 4 jobs. The bench figures of the current
-bench differ: the workload run now carries the patching case behind the
-workload. Power, IR drop and SRAM timing rest on the SRAM's typical-only
-model and are estimates. CI (`bash .ci/run`) passed, 14 steps, in 2,065 s
-on a clean clone of commit 9d5f63c with an empty HOME, beside run r28's
-flow (and in 1,155 s on commit f7cbffb, the release 1.5 commit).
+Every figure comes from run r29, whose sign-off runs used signoff 1.6d at
+4 jobs; the bench figures are the sign-off bench's, with the patching case
+behind the workload. The figure scripts ran in the release script's steps,
+but for the base's, which stopped at the idle power script (it did not
+read the bench's new workload output) and were run again at commit 06a7dd7.
+Power, IR drop and SRAM timing rest on the SRAM's typical-only model and are
+estimates. CI (`bash .ci/run`) passed, 14 steps, in 2,204 s on a clean
+clone of commit 3c6ff35 with an empty HOME, beside run r29.
 
 The RTL was frozen at commit b5267b0 and changed three times since: twice
 for a setup miss of a sign-off report, the buffer gate's enable and the
 fill's claim on port 0 (commit fe239de, r10's report) and the column gate's
 enable (commit daafa78, r11's report), and once for two faults that bench
 tests written from the interface specification showed (commit 341800c,
-design review CR-19 and CR-20). Each macro's port 0 now keeps two patches in
+design review CR-19 and CR-20). Each macro's port 0 keeps two patches in
 flight, so six row patches in every row fit beside the previous SDS's column
 patches at the full input rate, and each reread entry is freed at its own
 event, so an SDS that passes or is dropped behind an unacknowledged reread
-no longer holds its entry.
+no longer holds its entry. The mend was laid out by a new run of the base,
+not by an ECO on the routed base, so no ECO or metal-change script of it
+exists.
 
-Known weaknesses: both revisions keep the ID register value 0x52534401. A pin that the post-route stage's
-own detailed routes leave over its antenna ratio gets only diodes, and the
-router can join a diode away from the pin's own metal island; only pins
-that the stage's input holds over their ratio are resized (design review
-CR-16, CR-17). The stage fails if five rounds leave any net over its
-ratio, and its own checks look for no open net (sign-off's do). The flow's global-route repair compares port
-registers with the mean of the port registers alone, not of all registers
-as sign-off does; the post-route stage corrects the port skew on the
-extraction instead.
+Known weaknesses: both revisions keep the ID register value 0x52534401. A
+pin that the post-route stage's own detailed routes leave over its antenna
+ratio gets only diodes, and the router can join a diode away from the pin's
+own metal island; only pins that the stage's input holds over their ratio
+are resized (design review CR-16, CR-17). A clock net that the stage's
+antenna rounds give diodes keeps them, and in trial r29t eleven such diodes
+still took the latest `clk` sink 10 ps later, so such a net stops the stage
+at its 5 ps bound (CR-21); the ECO flow's own antenna rounds
+(`eco/eco_repair.tcl`) still use a ratio margin of 10% and do not keep the
+clock nets' guides. The stage fails if five rounds leave any net over its
+ratio, and its own checks look for no open net (sign-off's do). The flow's
+global-route repair compares port registers with the mean of the port
+registers alone, not of all registers as sign-off does; the post-route
+stage corrects the port skew on the extraction instead.
 
 ## Tools
 
@@ -130,5 +136,5 @@ clean checkout at 8 threads.
 - `doc/design_review.rst`: faults found in the plan and the tests that cover
   them.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release.rst`: what release 1.5 contains and what is still open.
+- `doc/release.rst`: what release 1.6 contains and what is still open.
 - `runs/`: the table of runs and a record of each run that decided something.
