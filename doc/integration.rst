@@ -59,7 +59,7 @@ balance to.
 
 The figures are those of the base in run r29 (release 1.5's, run r27:
 2.897, 1.621 and 1.071 ns on the mean, earliest 2.626, 1.486 and 0.988 ns),
-and the ECO revision's mean arrivals are given by its hand-off once written (its sign-off run reads 2.993 ns for ``clk`` at ss_100C_1v60, as the base). Every figure is a rising edge
+and the ECO revision's mean arrivals are 2.924, 1.635 and 1.079 ns for ``clk`` (earliest to latest 2.599 to 3.198, 1.428 to 1.797 and 0.946 to 1.185 ns) and the base's for ``pclk``. Every figure is a rising edge
 from the clock pin, with the SDC's 5% derate. The mean arrivals are printed
 by the sessions that write the timing models and listed in the hand-off's
 manifest. The ranges are the models' ``min_clock_tree_path`` and
@@ -337,10 +337,8 @@ beside the base's.
 Open items
 ----------
 
-The base is signed off: its sign-off runs of r29 gave SIGNOFF PASS with
-``--record`` and ``--release``. The ECO revision's ``--record`` run gave
-SIGNOFF PASS; its ``--release`` run and hand-off views had not ended when
-these notes were written (run r29's record). No item stands on the pending
+Both revisions are signed off: their sign-off runs of r29 gave SIGNOFF
+PASS with ``--record`` and ``--release``, and no item stands on the pending
 list. ``clk`` skew is 0.629 ns in both revisions, within the specification's
 0.7 ns (0.763 ns in release 1.4, 0.643 ns in release 1.5).
 

@@ -14,11 +14,9 @@ to this file's change hold only those two changes, documents, run records,
 pictures and ``runs/signoff.csv`` as ``--record`` wrote it. The release holds both
 revisions of the block: the base, for current customers, and the ECO
 revision for the drive customer (interface specification, ECO revision).
-The base is signed off: ``signoff run`` gives SIGNOFF PASS on it with
-``--record`` and with ``--release``, and every target of the specification
-is met. The ECO revision gives SIGNOFF PASS with ``--record`` and meets every
-target; its ``--release`` run and hand-off views had not ended at this
-file's commit. This file gives what the release contains, how it was
+Both revisions are signed off: ``signoff run`` gives SIGNOFF PASS on each
+with ``--record`` and with ``--release``, and every target of the
+specification is met in both. This file gives what the release contains, how it was
 built and judged, and every item still open with its best figure. Releases
 1.0 to 1.5 (runs r13, r14, r15, r16, r18 and r27) are described in the same
 file at their commits; release 1.5 is commit f7cbffb's build, described at
@@ -51,7 +49,7 @@ Contents
      - ``signoff/rsd.toml``, ``signoff/rsd_eco.toml`` with
        ``signoff/rsd_eco_frozen.toml``, ``signoff/pending``
    * - Hand-off views of both revisions (written and checked from run
-       r29's databases: PASS for the base; the ECO revision's not ended at this file's commit)
+       r29's databases: PASS for each)
      - ``make handoff``, into ``build/handoff/base`` and ``build/handoff/eco``
    * - Documents
      - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``,
@@ -72,8 +70,8 @@ figure step, which stopped at the idle power script (it did not read the
 bench's new workload output) and passed at commit 06a7dd7 when run again.
 The ECO flow stopped at its touch-up (design review CR-22); after commit
 89374f2 the ECO steps ran by hand in the script's order: the ECO flow, its
-``--record`` run and figures passed, and its ``--release`` run and hand-off
-views started at 04:04 UTC.
+``--record`` run, figures, ``--release`` run and hand-off views passed,
+ending at 05:04 UTC.
 
 Against release 1.5 the RTL keeps two patches in flight on each macro's
 port 0 and frees each reread entry at its own event (design review CR-19,
@@ -94,7 +92,7 @@ stayed at 3.431 ns with skew 0.629 ns on sign-off's slow extraction.
      - SIGNOFF PASS: 30 passed
    * - ECO
      - SIGNOFF PASS: 30 passed
-     - not ended at this commit
+     - SIGNOFF PASS: 31 passed
 
 Open items
 ----------

@@ -371,7 +371,7 @@ are estimates.
      - r28-patch-slots.rst
    * - r29
      - 3c6ff35 (clock nets keep their guides in the antenna rounds, no ratio margin), make release resumed on r28's fill database; ECO steps by hand at 89374f2; release 1.6; trial r29t (margin 10): insertion 3.444 ns, stopped
-     - base signed off (record and release runs); ECO record run SIGNOFF PASS, its release run not ended at the record's commit; clk insertion 3.431 ns, skew 0.629 ns in both
+     - both revisions signed off (record and release runs), hand-off views pass; clk insertion 3.431 ns, skew 0.629 ns in both
      - +0.090 ns (sign-off; ECO +0.072 ns)
      - 0
      - +0.051 ns at the fast corner

@@ -169,8 +169,10 @@ four-state reset (2,195 checks). ``eco/eco_slack.tcl`` by hand at the slow
 corner on each revision's sign-off SPEF: from the bank mode flops
 +3.898 ns (base) and +3.842 ns (ECO), into them +1.479 and +0.800 ns.
 
-The ECO's ``--release`` run and hand-off views started at 04:04 UTC and had
-not ended when this record was written.
+The ECO's ``--release`` run: SIGNOFF PASS, 31 passed (04:04 to 04:55 UTC),
+and its hand-off views passed (8 min, ended 05:04). The ECO hand-off's mean
+``clk`` arrivals are 2.924, 1.635 and 1.079 ns at the slow, typical and fast
+corners, 1 ps over the base's at two of them.
 
 CI
 --

@@ -28,13 +28,9 @@ clone and build folder, moved to commit 3c6ff35, which restarted from the
 post-route stage on r28's fill database (RTL of 341800c). Its RTL mends the
 two faults of release 1.5 (design review CR-19 and CR-20), and commit
 3c6ff35 keeps the clock nets on their layers through the post-route stage's
-antenna rounds (CR-21), where run r28 had stopped. The base gives SIGNOFF
-PASS with `--record` and `--release`, and its hand-off views pass their
-checks. The ECO revision, made again on that base, gives SIGNOFF PASS with
-`--record`; its `--release` run and hand-off views started at 04:04 UTC
-and had not ended at this commit (the run record gives their outcome once
-they end). Release 1.5 (RTL of f7cbffb, run r27) is the last release with
-both revisions signed off with `--release`.
+antenna rounds (CR-21), where run r28 had stopped. Both revisions, the
+ECO revision made again on the new base, give SIGNOFF PASS with `--record`
+and `--release`, and their hand-off views pass their checks.
 
 | Target | Limit | Base, r29 | ECO, r29 |
 |---|---|---|---|
