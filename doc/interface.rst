@@ -171,12 +171,14 @@ high. ``in_ready`` never depends on the inputs of the same cycle. An SDS is
 
 ``in_ready`` is low while the core is in reset and for the stretched reset
 that follows it (see Resets). A first word that arrives while no buffer region
-or no reread entry is free for a new SDS is taken and held. ``in_ready`` then
+or no reread entry is free for a new SDS is taken and held. A first word
+that cuts off an SDS is also held, for the cycle in which that SDS is
+dropped and then as long as the rule above requires. ``in_ready`` then
 stays low, and it rises within 24 cycles after both are free. A region is
 free once its SDS has been output in full, or has been dropped and every SDS
 before it has left its region. At all other times ``in_ready`` is high. Under
-sustained input with ``out_ready`` high no first word is held, so the decoder
-takes four bytes in every cycle.
+sustained input of whole SDSs with ``out_ready`` high no first word is held,
+so the decoder takes four bytes in every cycle.
 
 Framing:
 

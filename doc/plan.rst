@@ -269,8 +269,8 @@ decap excluded; a lane's row gives one of five).
      - 57,524
      - 9,031
 
-Since commit 341800c the buffer has a second patch slot on each macro, and
-it synthesizes to 7,594 cells (run r28), 49,796 for the whole block.
+The buffer, with two patch slots on each macro, synthesizes to 7,594 cells
+(run r28), 49,796 for the whole block.
 
 Three things set the size. The column path needs a solver that finishes a
 mixed column in 8 cycles, so its Berlekamp-Massey and Omega steps have
@@ -294,8 +294,10 @@ availability levels are registers that count a start one cycle later.
 Forwarded words appear as ``word_valid`` with their index (0 to 1279), region,
 macro and address, and go to the fill port and the row syndromes in the same
 cycle. ``sds_filled`` pulses with word 1279. A first word that arrives while
-an SDS is being filled raises ``sds_truncate`` for the old region and then
-``sds_start`` for the new SDS in a new region. The truncated SDS keeps its
+an SDS is being filled is held: in the next cycle it raises ``sds_truncate``
+for the old region, with ``in_ready`` low, and from the cycle after it raises
+``sds_start`` for the new SDS in a new region as soon as both levels are
+high. The truncated SDS keeps its
 region and passes through every stage as a dropped SDS: it has no row work
 after the truncation, no column decoding, no output, no status and no reread.
 
@@ -668,32 +670,21 @@ latest late arrival against the earliest early one (derate 0.95), without
 credit for the common path, which bounds the spread that on-chip variation
 adds (``clk_late_to_early_ns``). It is not judged against the 0.7 ns.
 
-The tree up to release 1.3
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+Measurements on run r15's tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Up to release 1.3 the tree had the same six levels with limits of 330 fF on a
-branch (up to 10 taps) and 280 fF on a tap, no limit on the trunk and no
-share of trunks, estimated on the pins' bounding box alone. Branches stood
-0.6 of the way from the gates to the mean of their taps, and early subtrees
-were slowed by a smaller buffer within a 0.6 ns slew bound. On run r10's
-placement (flow commit e01d893) it measured 3.778 ns of insertion and
-0.867 ns of skew at the clock tree stage, against 5.264 and 1.356 ns for the
-tree builder's own tree, and took the worst clock pin slew at the typical
-corner from 0.484 to 0.139 ns. In run r11 it measured 3.912 and 0.767 ns at
-the stage, and 4.138 and 1.391 ns after routing on sign-off's extraction,
-because the router takes the upper nets round the macros. The design review
-(CR-1 to CR-6) lists what that derivation lacked.
-
-The tree in run r15
-^^^^^^^^^^^^^^^^^^^
-
-Every net of clk's tree was measured in OpenSTA on run r15's final database
-with sign-off's slow extraction and the SDC that ``make clock-tree`` reads, so
-the delays include the late derate of 1.05. The estimate is the tree's own
-(pins' bounding box at 0.215 fF/um plus the Liberty pin loads), and a stage
-runs from the driver's input to its latest load's input. The trunk and branch
-figures include the sizes that the balancing and the post-route stage chose
-(clkbuf_2 to clkbuf_16).
+The limits of the next section rest on measurements of run r15's tree. It
+had the same six levels, with limits of 330 fF on a branch (up to 10 taps)
+and 280 fF on a tap, no limit on the trunk and no share of trunks, checked
+on the pins' bounding box alone, branches 0.6 of the way from the gates to
+the mean of their taps, and early subtrees slowed by a smaller buffer within
+a 0.6 ns slew bound. Every net of clk's tree was measured in OpenSTA on run
+r15's final database with sign-off's slow extraction and the SDC that
+``make clock-tree`` reads, so the delays include the late derate of 1.05. The
+estimate is the tree's own (pins' bounding box at 0.215 fF/um plus the
+Liberty pin loads), and a stage runs from the driver's input to its latest
+load's input. The trunk and branch figures include the sizes that the
+balancing and the post-route stage chose (clkbuf_2 to clkbuf_16).
 
 .. list-table::
    :header-rows: 1
@@ -864,12 +855,11 @@ the sink still arrives 0.7 ns ahead of the mean of all sinks (3.473 ns).
 Derivation of the tree
 ~~~~~~~~~~~~~~~~~~~~~~
 
-This section derives the tree that ``flow/clock_trunk.tcl`` builds from
-release 1.4. Run r18 routed it and measured 3.474 ns of insertion and
-0.763 ns of skew on sign-off's slow-corner extraction (runs r17 and r18).
-The tree keeps the six levels and the clkbuf_16 buffers,
-and changes the estimate, the limits, the placement of the upper buffers and
-the balancing. Figures come from run r15 and from OpenSTA chains, as stated.
+This section derives the estimate, the limits, the placement of the upper
+buffers and the balancing of the tree that ``flow/clock_trunk.tcl`` builds.
+Figures come from run r15's tree and from OpenSTA chains, as stated. Routed
+in run r29, the tree measures 3.431 ns of insertion and 0.629 ns of skew on
+sign-off's slow-corner extraction.
 
 Every tree net must stay at or below 0.60 ns of slew at its farthest load, at
 the slow corner on the routed net. The antenna rounds' growth of 2 to 3%
@@ -878,7 +868,7 @@ at which the post-route stage sizes a driver and the 0.7275 ns (97%) at which
 it adds a buffer.
 
 The limits are checked on an estimate that follows the route round the
-macros. It is the present bounding-box estimate plus, for the load whose
+macros. It is the pins' bounding-box estimate plus, for the load whose
 connection from the driver detours most, the length of the shortest path
 round the macro outlines less the Manhattan distance, at 0.215 fF/um. On run
 r15's nets this estimate gives the following routed/estimated ratios (leaves
@@ -1271,8 +1261,8 @@ expect clk at the centre of the south edge.
 Post-route clock repair
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Since the derivation misses on the routed nets, the post-route stage
-(``flow/eco_route.tcl``) repairs the clock on its own extraction of the
+The tree is built and balanced on placement estimates, so the post-route
+stage (``flow/eco_route.tcl``) repairs the clock on its own extraction of the
 routed database before it repairs data paths (``flow/eco_clock.tcl``):
 
 - the driver of each clock net over 90% of the 0.75 ns slew limit at the
@@ -1299,6 +1289,11 @@ whose macro clock came to sit 0.6 ns later behind the new buffer on branch
 extracts the stage's routed database, repairs setup and hold with every
 unchanged net on its extracted values, routes the changed nets with the
 same antenna rounds, and fails unless every slack ends at zero or above.
+In the ECO flow the touch-up runs in two passes, each in a session of its
+own, since the ECO repair's antenna rounds and reroutes can load nets that
+neither stage changed: the first pass may leave data nets over a limit, no
+more than its input had, and the second must leave none (design review
+CR-22).
 
 Both stages' antenna rounds route each net that ``repair_antennas`` gives a
 diode, or leaves without its wire, globally again on its own, and that
@@ -1312,32 +1307,21 @@ on a branch net, routed again on met3 and met4, took the latest ``clk``
 sink 10 ps later, over the stage's 5 ps bound, so such a net stops the
 stage.
 
-In run r14 the stage sized up 4 drivers, buffered one branch, delayed 24
-groups of port registers, and took the port skew of ``clk`` from r13's
-0.629 ns to 0.316 ns and the tree's insertion and skew from 4.178 and
-1.402 ns to 3.894 and 1.133 ns on sign-off's extraction. Both still miss the
-specification's 3.5 and 0.7 ns. One net of the buffer clock's branch 4 ends
-at 0.7504 ns of slew, since the stage's antenna rounds come after its clock
-repair.
-
-In run r15, with the bound at 97%, the stage buffered three branches (the
-row clock's 0 and 1, the buffer clock's 4), and the touch-up added 26 hold
-buffers: no pin over the slew limit at any corner, port skew 0.314 ns, and
-the base signed off. The buffers took the latest sinks later, so the
-insertion and skew of ``clk`` rose to 3.992 and 1.226 ns on sign-off's
-extraction, still misses of the own script.
+In run r29 the routed tree needed none of these repairs: on the stage's
+extraction of the routed database no clock net was over 0.675 ns of slew,
+every port register of ``clk`` lay within -0.341 and +0.231 ns of the mean,
+and the trim below found no subtree early enough to delay. The insertion
+read 3.434 ns before the stage and 3.431 ns after it.
 
 Trim of early subtrees
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The trim is on in the flow since commit a615776 (``RSD_CLOCK_TRIM=0``
-turns it off). It met skew in run r24, but left a data net over its
-antenna ratio that only an antenna resize cleared, and that resize, run
-between two detailed routes, left four open nets (design review CR-17).
-The stage now resizes such a pin's cell before its first detailed route
-(design review CR-16), and trial r26t on the routed input of the flow at
-commit f7cbffb passed sign-off's routing, parasitics and LVS checks with
-the trim, at a ``clk`` skew of 0.643 ns on sign-off's slow extraction.
+The trim is on in the flow (``RSD_CLOCK_TRIM=0`` turns it off). A pin that
+the stage's routed input holds over its antenna ratio with a diode already
+on its net takes a larger cell before the stage's first detailed route
+(design review CR-16). A resize between two detailed routes left open nets
+(design review CR-17), so the stage resizes no cell there unless
+``RSD_ANTENNA_RESIZE=1`` is set.
 
 The tree's delay cells are chosen on placement parasitics (design review
 CR-10). Once routed, in run r18, the drain clock's and the ungated clock's
@@ -1420,13 +1404,10 @@ The figures follow from what the records measured:
   the insertion's margin (26 ps in run r18, 3.474 against 3.5 ns), and the
   check above makes any rise a failure rather than a figure.
 
-Trial r22 ran this on a copy of run r18's routed database: 13 cells, skew
-0.643 ns and insertion 3.474 ns on the stage's extraction, with one data
-net left over its antenna ratio; run r23 traced that net (its record). Run
-r24 built the trim from a clean checkout: the same 13 cells, and on
-sign-off's slow extraction of its base ``clk`` skew 0.643 ns and insertion
-3.474 ns, but that base is not signed off (design review CR-17), and the
-trim is off until that is solved.
+In run r24 the trim placed 13 cells, and sign-off's slow extraction read
+``clk`` skew 0.643 ns at an insertion of 3.474 ns, against 0.763 ns of skew
+on run r18's tree without it. In run r29 it placed none, since no subtree
+led the target by more than the margin and the smallest step.
 
 The picture shows the trunk, branch and tap nets of run r18's tree stage as straight
 lines from driver to load over the macro outlines: ungated clock black, row
@@ -1454,8 +1435,9 @@ of macros 3 and 6 with 8 um), and the placer aims at a density of 0.40.
 
 The die is 2,965.62 x 2,127.04 um (6.31 mm2) and the core 2,945.38 x
 2,105.28 um, inside a margin of about 10 um for the pins. The synthesized
-cells and the macros fill 45% of the core, and the placed cells with the
-macros 48% (runs r06 to r09). The RTL is frozen, and this outline with it.
+cells and the macros fill 45% of the core (runs r06 to r09), and the routed
+base's cells (taps, fill and decap excluded) with the macros 50.38% (run r29,
+``make figures``). Both revisions keep this outline.
 
 .. list-table::
    :header-rows: 1
@@ -1720,9 +1702,8 @@ database without the anchor flops it stops with FLW-951.
 
 The base flow does not run it. The ECO's own script needed no held room: the
 base's routed database is about half full, so its new cells were legalized
-into free sites near their loads with every base cell locked (8 cells moved
-on r11's database, none on r12's; r13 in the subsection below). The holders would
-only matter for a base placed much denser than this one. Since the ECO
+into free sites near their loads with every base cell locked (none moved in
+run r29, see the subsection below). The holders would only matter for a base placed much denser than this one. Since the ECO
 freezes the base's placement and tree, a decision to add them would have to
 come before the base's sign-off.
 
@@ -1737,22 +1718,25 @@ The same patch on the base's synthesized netlist gives the netlist that
 sign-off proves the layout and the RTL against. New flops join the nearest
 leaf with room of their unit's gated clock and an existing scan chain. A
 repair round then sizes and buffers the ECO's own nets within the 300 cells,
-and the routed result is filled and written as the ECO revision.
+the base's touch-up stage follows in two passes (section Post-route clock
+repair), and the routed result is filled and written as the ECO revision.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r14
+   * - Figure
      - Value
-   * - Endpoints changed or new (counted on r11's base)
+   * - Endpoints changed or new (counted on run r11's base)
      - 33 (the 22 new flops, the two bank mode flops, key_fail and the
        eight read data bits of the register file)
-   * - Cells patched
-     - 142 (217 in r13)
-   * - Cells added plus moved, as sign-off counts them
-     - 179 (0 moved; the stage's own count with 70 antenna diodes is 249)
-   * - Setup before and after repair, own extraction
-     - -1.664 ns and +0.138 ns
+   * - Cells placed by the patch (run r29)
+     - 136, with 10 base cells removed that it left without a load
+   * - Cells changed, as sign-off counts them (run r29)
+     - 184 of the 300 allowed (0 moved); the ECO repair's own count, with
+       its 71 antenna diodes, is 248 before the touch-up
+   * - Setup before and after the ECO repair, own extraction (run r29)
+     - -4.776 ns and +0.062 ns (+0.072 ns on sign-off's extraction of the
+       finished revision)
 
 The ECO's RTL keeps the column solver's ``errata_length`` and
 ``check_fail`` and the register file's ``base_read_data`` as nets, so that
