@@ -62,18 +62,12 @@ Power, IR drop and SRAM timing rest on the SRAM's typical-only model and are
 estimates. CI (`bash .ci/run`) passed, 14 steps, in 2,204 s on a clean
 clone of commit 3c6ff35 with an empty HOME, beside run r29.
 
-The RTL was frozen at commit b5267b0 and changed three times since: twice
-for a setup miss of a sign-off report, the buffer gate's enable and the
-fill's claim on port 0 (commit fe239de, r10's report) and the column gate's
-enable (commit daafa78, r11's report), and once for two faults that bench
-tests written from the interface specification showed (commit 341800c,
-design review CR-19 and CR-20). Each macro's port 0 keeps two patches in
-flight, so six row patches in every row fit beside the previous SDS's column
-patches at the full input rate, and each reread entry is freed at its own
-event, so an SDS that passes or is dropped behind an unacknowledged reread
-no longer holds its entry. The mend was laid out by a new run of the base,
-not by an ECO on the routed base, so no ECO or metal-change script of it
-exists.
+The RTL keeps two patches in flight on each macro's port 0, so that six row
+patches in every row fit beside the previous SDS's column patches at the
+full input rate, and frees each reread entry at its own event, so that an
+SDS that passes or is dropped behind an unacknowledged reread holds no entry
+(design review CR-19 and CR-20). The base of each release is a run of the
+flow from its RTL; only the ECO revision is made on a routed database.
 
 Known weaknesses: both revisions keep the ID register value 0x52534401. A
 pin that the post-route stage's own detailed routes leave over its antenna
@@ -125,7 +119,7 @@ clean checkout at 8 threads.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the algorithms, buffer, budgets,
+- `doc/plan.rst`: the plan: code, algorithms, buffer, units, budgets,
   clocking, floorplan and the ECO room.
 - `doc/interface.rst`: ports, registers, resets and ordering rules of both
   revisions.
