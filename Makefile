@@ -198,7 +198,7 @@ $(ECO_RESULTS)/5_eco_layout.odb: $(ECO_RESULTS)/eco_patch.tcl eco/eco_flow.tcl e
 
 # Repair slew, capacitance and setup on the patched layout, within the
 # cells that the specification leaves to the ECO
-$(ECO_RESULTS)/6_0_eco_repair.odb: $(ECO_RESULTS)/5_eco_layout.odb eco/eco_repair.tcl
+$(ECO_RESULTS)/6_0_eco_repair.odb: $(ECO_RESULTS)/5_eco_layout.odb eco/eco_repair.tcl flow/eco_procs.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
 	  RSD_ECO_BASE=$(ECO_BASE_ODB) RSD_ECO_INPUT=$< RSD_ECO_SDC=$(ECO_BASE_SDC) RSD_ECO_OUTPUT=$@ \
 	  RSD_ECO_LIMIT=$(ECO_CELL_LIMIT)

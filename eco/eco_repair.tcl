@@ -2,6 +2,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(RSD_FLOW_DIR)/eco_wires.tcl
+
+# The post-route stage's procedures, in a namespace of their own, since this
+# script defines its own procedures under some of the same names. Only the
+# clock guide procedures are called (see the antenna rounds below).
+namespace eval ::rsd_stage {
+  source $::env(RSD_FLOW_DIR)/eco_procs.tcl
+}
 set stage_start [clock seconds]
 
 # Print the minutes since the start
@@ -538,6 +545,16 @@ proc eco_antenna_nets {report count} {
 # again, which cleared four of six such nets on run r13's ECO database. The
 # rounds stop once every net still over has asked for more diodes than are
 # left, because a round that kept no diode there put a neighbour over.
+#
+# As in the post-route stage (eco_route_antennas in flow/eco_procs.tcl), the
+# incremental global route that repair_antennas runs for each net that it
+# repairs ignores the clock nets' layers, so the rounds use the stage's
+# ratio margin (RSD_ECO_ANTENNA_MARGIN percent, 0 unless set) and each
+# clock net left without its wire takes back its guides from before the
+# round, with its new guides within two gcells of its new or moved cells.
+# With a margin of 10, run r29's ECO repair gave 68 diodes in its first
+# round.
+set margin [expr {[info exists ::env(RSD_ECO_ANTENNA_MARGIN)] ? $::env(RSD_ECO_ANTENNA_MARGIN) : 0}]
 set round 0
 set wanted [dict create]
 set round_report $::env(REPORTS_DIR)/eco_repair_antennas_round.log
@@ -557,7 +574,8 @@ while {[set over [check_antennas -report_file $round_report]] > 0 && $round < 4}
 
   incr round
   set known [eco_cells $block]
-  repair_antennas -ratio_margin 10
+  set clock_routes [::rsd_stage::eco_clock_routes $block]
+  repair_antennas -ratio_margin $margin
   set new_diodes [eco_net_diodes $known]
   set counts [lsort -integer -index 1 [lmap net [dict keys $new_diodes] {list $net [llength [dict get $new_diodes $net]]}]]
   set kept 0
@@ -576,7 +594,9 @@ while {[set over [check_antennas -report_file $round_report]] > 0 && $round < 4}
       puts "eco repair: antenna round $round: no room for $count diodes on $net"
     }
   }
-  eco_step "antenna round $round: $kept diodes kept, $dropped removed for want of room"
+  set restored [::rsd_stage::eco_clock_guides_restore $block $clock_routes]
+  eco_step "antenna round $round: $kept diodes kept, $dropped removed for want of room,\
+    $restored clock nets given their guides again"
   set violations [eco_detailed_route antenna_$round]
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_repair_antennas.log]
