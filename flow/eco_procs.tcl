@@ -107,10 +107,19 @@ proc eco_state {label} {
 # din0[22], run r15's ECO: a buf_12 1,080 um from its one load). A net over
 # its slew limit gets a buffer halfway from the driver to its loads, moved
 # along that line off the macros, since the placer would move a buffer on a
-# macro far from its estimated place. A net over its capacitance limit gets
-# one beside the driver. The buffer is a buf_16 where either side is still
-# 500 um or longer, as where the net crosses a macro (run r15's ECO: a buf_8
-# 0.27 of the way, west of g_macro[6], left 810 um on met1 and met2 at
+# macro far from its estimated place. Where that line crosses a macro from
+# 0.2 to 0.8 of the way, the buffer goes to the point off the macros whose
+# longer Manhattan distance to the driver and to the loads' centre is the
+# least, on a 10 um grid, which lies in a channel round the macro: beside
+# the driver it would leave the route round the macro to one buffer (run
+# r30t: a buf_16 beside its driver, east of g_macro[7], left its one load
+# 860 um west at 0.80 ns). A net whose loads' centre lies within 100 um of
+# its driver keeps the buffer beside the driver, where it takes the loads off
+# the driver and its wire adds little (run r29's base stage: a buf_8 on a
+# net of 26 um along g_macro[4]'s edge). A net over its capacitance limit
+# gets one beside the driver. The buffer is a buf_16 where either side is
+# still 500 um or longer, as where the net crosses a macro (run r15's ECO: a
+# buf_8 0.27 of the way, west of g_macro[6], left 810 um on met1 and met2 at
 # 0.82 ns), else a buf_8. Returns the count of buffers.
 proc eco_buffer_limit_nets {block report prefix} {
   set units [$block getDbUnitsPerMicron]
@@ -147,13 +156,19 @@ proc eco_buffer_limit_nets {block report prefix} {
     if {$name in [dict get $limit_nets capacitance]} {
       set fractions {}
     }
+    set found 0
     foreach fraction $fractions {
       set x [expr {$driver_x + $fraction * ($load_x - $driver_x)}]
       set y [expr {$driver_y + $fraction * ($load_y - $driver_y)}]
       if {[eco_off_macros $macro_boxes $x $y]} {
         set location [list $x $y]
+        set found 1
         break
       }
+    }
+    set reach [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {!$found && [llength $fractions] && $reach >= 100} {
+      set location [eco_detour_point $block $macro_boxes $driver_x $driver_y $load_x $load_y]
     }
 
     # Size the buffer for the longer side
@@ -166,6 +181,37 @@ proc eco_buffer_limit_nets {block report prefix} {
     incr index
   }
   return $index
+}
+
+# Return the point off the macros, inside the core, on a 10 um grid within
+# 400 um of the box of two points, whose longer Manhattan distance to the
+# two is the least, the shorter distance breaking ties
+proc eco_detour_point {block macro_boxes x0 y0 x1 y1} {
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set left [expr {max([$core xMin] / double($units), min($x0, $x1) - 400)}]
+  set right [expr {min([$core xMax] / double($units), max($x0, $x1) + 400)}]
+  set bottom [expr {max([$core yMin] / double($units), min($y0, $y1) - 400)}]
+  set top [expr {min([$core yMax] / double($units), max($y0, $y1) + 400)}]
+  set best {}
+  for {set x [expr {10 * ceil($left / 10)}]} {$x <= $right} {set x [expr {$x + 10}]} {
+    for {set y [expr {10 * ceil($bottom / 10)}]} {$y <= $top} {set y [expr {$y + 10}]} {
+      if {![eco_off_macros $macro_boxes $x $y]} {
+        continue
+      }
+      set near [expr {abs($x - $x0) + abs($y - $y0)}]
+      set far [expr {abs($x - $x1) + abs($y - $y1)}]
+      set key [list [expr {max($near, $far)}] [expr {min($near, $far)}]]
+      if {$best eq {} || [lindex $key 0] < [lindex $best 0] ||
+          ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+        set best [list {*}$key $x $y]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no point off the macros near ($x0, $y0) and ($x1, $y1)"
+  }
+  return [lrange $best 2 3]
 }
 
 # Tell whether a point lies 5 um or more off every macro
