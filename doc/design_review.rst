@@ -13,9 +13,9 @@ CR-11 to CR-14, and run r18's global-route database gave CR-10. Tracing
 trial r22's antenna net (run r23) gave CR-15 and CR-16, and run r24 gave
 CR-17 and CR-18; runs r26 and r27 changed CR-10, CR-16 and CR-17. Bench
 cases written from the interface specification's input rate and reread
-rules gave CR-19 and CR-20, two faults of the RTL, and run r28's
-post-route stage gave CR-21 and its ECO flow CR-22. The fix column says
-which of them are still open.
+rules gave CR-19 and CR-20, two faults of the RTL, run r28's post-route
+stage gave CR-21, run r29's ECO flow CR-22 and trial r30t's ECO flow
+CR-23. The fix column says which of them are still open.
 
 .. list-table::
    :header-rows: 1
@@ -395,13 +395,16 @@ which of them are still open.
      - Fixed in part in commit 3c6ff35: the stage's rounds use no ratio
        margin, and a clock net that a round leaves without its wire takes
        back its guides from before the round, with the new guides within
-       two gcells of its new or moved cells (``eco_route_antennas``). Still
-       open: a clock net that gets diodes keeps them. In trial r29t
-       (r28's routed input, margin 10 as before) the branch net came back on
-       met3 and met4 with its 11 diodes, and the latest sink still moved
-       10 ps, to 3.444 ns, over the stage's 5 ps bound.
+       two gcells of its new or moved cells (``eco_route_antennas``). The
+       ECO repair's rounds do the same since commit f74ba7a. Still open: a
+       clock net that gets diodes keeps them. In trial r29t (r28's routed
+       input, margin 10 as before) the branch net came back on met3 and met4
+       with its 11 diodes, and the latest sink still moved 10 ps, to
+       3.444 ns, over the stage's 5 ps bound.
      - run r29 (one round, one diode on a data net, no clock net routed
-       again, insertion 3.431 ns); trial r29t
+       again, insertion 3.431 ns); trial r29t; run r30's ECO repair (9 and
+       1 diodes where r29's margin of 10 gave 68 and 3, two leaf clock nets
+       given their guides again)
    * - CR-22
      - The touch-up repairs only the nets over a limit on its input's
        extraction, then routes them again, and the reroute can put an
@@ -414,3 +417,23 @@ which of them are still open.
        its input had, the second must leave none. The base's touch-up keeps
        one pass, and a third pass is not provided for.
      - run r29's ECO flow (the second pass buffered the one net)
+   * - CR-23
+     - The buffer for a net over its slew limit goes halfway along the
+       straight line from the driver to its loads' centre, moved along it
+       off the macros, and beside the driver when the line lies on a macro
+       from 0.2 to 0.8 of the way. The buffer then leaves the whole route
+       round the macro to itself: in trial r30t's ECO touch-up all five
+       buffers stood beside their drivers, 812 to 899 um from their loads,
+       and ``g_lane[0].u_lane/net41590``'s buf_16 east of ``g_macro[7]``
+       drove its one load 860 um west at 0.80 ns of slew, after either pass,
+       and the flow stopped. In run r29's ECO flow the same five buffers
+       stood at the same places and the route happened to pass.
+     - medium
+     - Fixed in commit 60304c2: such a buffer goes to the point off the
+       macros, on a 10 um grid within 400 um of the net's box, whose longer
+       Manhattan distance to the driver and to the loads' centre is the
+       least (``eco_detour_point``), which lies in a channel round the
+       macro. A net whose loads lie within 100 um of its driver keeps the
+       buffer beside it. Still open: a net gets one buffer a pass.
+     - run r30's ECO touch-up (five buffers with 598 to 649 um on the
+       longer side, none over a limit after the first pass); trial r30t

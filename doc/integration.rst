@@ -7,12 +7,11 @@ the buffer manager, which takes the output stream on the east. APB and the
 reread handshake come from the north, and the clock, resets and test ports
 from the south.
 
-The figures in these notes come from run r29 (release 1.6, its sign-off runs
-``rsd-base`` and ``rsd-eco`` and the views that ``make handoff`` wrote from
-its databases) unless another run is named. Release 1.6 changes the RTL of
-the buffer's port 0 and of the reread entries, so its layout is a new run
-of the base, and the clock arrivals moved by up to 42 ps from release 1.5's.
-The pins, the outline and the port budgets are those of release 1.3.
+The figures in these notes come from release 1.7: the base of run r29
+(its sign-off runs ``rsd-base`` and the views that ``make handoff`` wrote
+from its database) and the ECO revision of run r30 (``rsd-eco`` and its
+views), unless another run is named. The pins, the outline and the port
+budgets are those of release 1.3.
 
 Clocks and resets
 -----------------
@@ -57,9 +56,9 @@ balance to.
      - 0.946 to 1.185 ns
      - 0.234 ns
 
-The figures are those of the base in run r29 (release 1.5's, run r27:
-2.897, 1.621 and 1.071 ns on the mean, earliest 2.626, 1.486 and 0.988 ns),
-and the ECO revision's mean arrivals are 2.924, 1.635 and 1.079 ns for ``clk`` (earliest to latest 2.599 to 3.198, 1.428 to 1.797 and 0.946 to 1.185 ns) and the base's for ``pclk``. Every figure is a rising edge
+The figures are those of the base in run r29, and the ECO revision's mean
+arrivals in run r30 are 2.924, 1.635 and 1.079 ns for ``clk`` (earliest to latest
+2.599 to 3.197, 1.428 to 1.797 and 0.946 to 1.185 ns) and the base's for ``pclk``. Every figure is a rising edge
 from the clock pin, with the SDC's 5% derate. The mean arrivals are printed
 by the sessions that write the timing models and listed in the hand-off's
 manifest. The ranges are the models' ``min_clock_tree_path`` and
@@ -68,8 +67,9 @@ reads its mean arrivals with a buf_4 driving each clock pin, as its SDC sets,
 and so gives 2.993 ns for ``clk`` at ss_100C_1v60. On sign-off's slow-corner
 extraction, ``make clock-tree`` reads a latest ``clk`` arrival of 3.431 ns
 with the macros counted, within the specification's 3.5 ns, and a skew of
-0.629 ns, within its 0.7 ns, in the base; the ECO revision reads the same 3.431 and 0.629 ns. The ECO revision keeps
-the base's tree, and its new flops hang on existing leaves.
+0.629 ns, within its 0.7 ns, in the base; the ECO revision reads
+the same 3.431 and 0.629 ns. The ECO revision keeps the base's tree, and its new flops hang
+on existing leaves.
 
 Port timing
 -----------
@@ -208,7 +208,8 @@ chain inverts. The SRAMs are in no chain. The figures come from the scan
 flush script on r29's base 6_final.odb, which also shifted a pattern through
 every chain. The chains were stitched by placement, so their order and
 lengths differ from run to run (r27: 1,126 or 1,127 flops a core chain),
-and the ECO revision adds flops to them (r29's ECO: 1,184 to 1,193, 9,555 flops).
+and the ECO revision adds flops to them (r30's ECO: 1,184 to 1,193 flops a
+core chain).
 
 Timing views and corners
 ------------------------
@@ -337,10 +338,10 @@ beside the base's.
 Open items
 ----------
 
-Both revisions are signed off: their sign-off runs of r29 gave SIGNOFF
-PASS with ``--record`` and ``--release``, and no item stands on the pending
-list. ``clk`` skew is 0.629 ns in both revisions, within the specification's
-0.7 ns (0.763 ns in release 1.4, 0.643 ns in release 1.5).
+Both revisions are signed off: the base's sign-off runs of r29 and the ECO
+revision's of r30 gave SIGNOFF PASS with ``--record`` and ``--release``, and
+no item stands on the pending list. ``clk`` skew is 0.629 ns in both revisions, within the
+specification's 0.7 ns.
 
 The SRAM's timing at the slow and fast corners is an estimate in every view.
 

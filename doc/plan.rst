@@ -1289,19 +1289,24 @@ whose macro clock came to sit 0.6 ns later behind the new buffer on branch
 extracts the stage's routed database, repairs setup and hold with every
 unchanged net on its extracted values, routes the changed nets with the
 same antenna rounds, and fails unless every slack ends at zero or above.
-In the ECO flow the touch-up runs in two passes, each in a session of its
-own, since the ECO repair's antenna rounds and reroutes can load nets that
+Both stages buffer a data net that repair leaves over its slew limit
+halfway along the straight line from its driver to its loads, or, where
+that line lies on a macro, at the point off the macros whose longer
+Manhattan distance to the driver and to the loads is the least, which lies
+in a channel round the macro (design review CR-23). In the ECO flow
+the touch-up runs in two passes, each in a session of its own, since the ECO repair's antenna rounds and reroutes can load nets that
 neither stage changed: the first pass may leave data nets over a limit, no
 more than its input had, and the second must leave none (design review
 CR-22).
 
-Both stages' antenna rounds route each net that ``repair_antennas`` gives a
-diode, or leaves without its wire, globally again on its own, and that
-incremental route ignores the clock nets' layers (design review CR-21). The
-rounds therefore use no ratio margin, so that only the nets over their
-ratio are routed again, and a clock net left without its wire takes back
-its guides from before the round, with the new guides within two gcells of
-its new or moved cells (``eco_route_antennas`` in ``flow/eco_procs.tcl``).
+The antenna rounds of both stages and of the ECO repair route each net that
+``repair_antennas`` gives a diode, or leaves without its wire, globally
+again on its own, and that incremental route ignores the clock nets' layers
+(design review CR-21). The rounds therefore use no ratio margin, so that
+only the nets over their ratio are routed again, and a clock net left
+without its wire takes back its guides from before the round, with the new
+guides within two gcells of its new or moved cells (``eco_route_antennas``
+and ``eco_clock_guides_restore`` in ``flow/eco_procs.tcl``).
 A clock net that needs diodes still gets them: in trial r29t eleven diodes
 on a branch net, routed again on met3 and met4, took the latest ``clk``
 sink 10 ps later, over the stage's 5 ps bound, so such a net stops the
@@ -1703,7 +1708,7 @@ database without the anchor flops it stops with FLW-951.
 The base flow does not run it. The ECO's own script needed no held room: the
 base's routed database is about half full, so its new cells were legalized
 into free sites near their loads with every base cell locked (none moved in
-run r29, see the subsection below). The holders would only matter for a base placed much denser than this one. Since the ECO
+run r30, see the subsection below). The holders would only matter for a base placed much denser than this one. Since the ECO
 freezes the base's placement and tree, a decision to add them would have to
 come before the base's sign-off.
 
@@ -1729,14 +1734,14 @@ repair), and the routed result is filled and written as the ECO revision.
    * - Endpoints changed or new (counted on run r11's base)
      - 33 (the 22 new flops, the two bank mode flops, key_fail and the
        eight read data bits of the register file)
-   * - Cells placed by the patch (run r29)
+   * - Cells placed by the patch (runs r29 and r30)
      - 136, with 10 base cells removed that it left without a load
-   * - Cells changed, as sign-off counts them (run r29)
-     - 184 of the 300 allowed (0 moved); the ECO repair's own count, with
-       its 71 antenna diodes, is 248 before the touch-up
-   * - Setup before and after the ECO repair, own extraction (run r29)
-     - -4.776 ns and +0.062 ns (+0.072 ns on sign-off's extraction of the
-       finished revision)
+   * - Cells changed, as sign-off counts them (run r30)
+     - 183 of the 300 allowed (0 moved); the ECO repair's own
+       count, with its 10 antenna diodes, is 187 before the touch-up
+   * - Setup before and after the ECO repair, own extraction (run r30)
+     - -4.776 ns and +0.063 ns (+0.073 ns on sign-off's extraction of
+       the finished revision)
 
 The ECO's RTL keeps the column solver's ``errata_length`` and
 ``check_fail`` and the register file's ``base_read_data`` as nets, so that

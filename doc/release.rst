@@ -1,26 +1,27 @@
-Release 1.6
+Release 1.7
 ===========
 
-Release 1.6 of ``rsd`` is built by run r29 (``runs/r29-clock-guides.rst``):
-``make release RELEASE_RESUME=1`` in the clone and build folder of run r28,
-moved to commit 3c6ff35, which restarted from the post-route stage on r28's
-fill database. That database is r28's ``make release`` from a clean clone
-of commit 341800c, whose RTL, constraints and flow up to the fill are those
-of 3c6ff35; commit 3c6ff35 changes only the post-route stage's antenna
-rounds. The clone then moved to commit 06a7dd7 (the idle power script
-alone) after the base's figure step, and to commit 89374f2 (the ECO flow's
-touch-up in two passes) before the ECO steps. The commits after 3c6ff35 up
-to this file's change hold only those two changes, documents, run records,
-pictures and ``runs/signoff.csv`` as ``--record`` wrote it. The release holds both
-revisions of the block: the base, for current customers, and the ECO
-revision for the drive customer (interface specification, ECO revision).
-Both revisions are signed off: ``signoff run`` gives SIGNOFF PASS on each
-with ``--record`` and with ``--release``, and every target of the
-specification is met in both. This file gives what the release contains, how it was
-built and judged, and every item still open with its best figure. Releases
-1.0 to 1.5 (runs r13, r14, r15, r16, r18 and r27) are described in the same
-file at their commits; release 1.5 is commit f7cbffb's build, described at
-commit a058396.
+Release 1.7 of ``rsd`` holds the base of release 1.6, built by run r29
+(``runs/r29-clock-guides.rst``), and an ECO revision made again on that base
+by run r30 (``runs/r30-eco-antenna-rounds.rst``). Run r30 is the ECO chain
+of the release script in r29's clone and build folder, at commit 60304c2,
+with r29's ECO layout database kept. Commit f74ba7a takes the post-route
+stage's antenna rounds into the ECO repair (no ratio margin, clock nets
+keep their guides; design review CR-21), and commit 60304c2 puts a touch-up
+buffer on a net that crosses a macro into a channel round it rather than
+beside its driver (CR-23). The base is r29's database: its flow up to the
+fill is that of commit 341800c with the post-route stage of 3c6ff35, and
+the base's post-route stage at commit 60304c2 on r29's input repeated
+r29's stage (its database is byte-identical to r29's). The release holds both revisions of the
+block: the base, for current customers, and the ECO revision for the drive
+customer (interface specification, ECO revision). Both revisions are
+signed off: ``signoff run`` gives SIGNOFF PASS on each with ``--record``
+and with ``--release`` (the base's runs are r29's), and every target of
+the specification is met in both. This file gives what the release
+contains, how it was built and judged, and every item still open with its
+best figure. Releases 1.0 to 1.6 (runs r13, r14, r15, r16, r18, r27 and
+r29) are described in the same file at their commits; release 1.6 is
+described at commit b826ab1.
 
 Contents
 --------
@@ -48,8 +49,9 @@ Contents
    * - Sign-off configurations and open items
      - ``signoff/rsd.toml``, ``signoff/rsd_eco.toml`` with
        ``signoff/rsd_eco_frozen.toml``, ``signoff/pending``
-   * - Hand-off views of both revisions (written and checked from run
-       r29's databases: PASS for each)
+   * - Hand-off views of both revisions (written and checked from the
+       base's database of run r29 and the ECO revision's of run r30: PASS
+       for each)
      - ``make handoff``, into ``build/handoff/base`` and ``build/handoff/eco``
    * - Documents
      - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``,
@@ -64,22 +66,20 @@ How it was built and judged
 --record``, figure scripts, ``signoff run --release`` and hand-off views
 beside the ECO flow, then the same four steps on the ECO revision, each
 sign-off run with its own output folder at 4 jobs, and reports every
-verdict and figure (``scripts/release.sh``). In run r29 the base flow step
-ran from the post-route stage on. The base's steps passed, but for its
-figure step, which stopped at the idle power script (it did not read the
-bench's new workload output) and passed at commit 06a7dd7 when run again.
-The ECO flow stopped at its touch-up (design review CR-22); after commit
-89374f2 the ECO steps ran by hand in the script's order: the ECO flow, its
-``--record`` run, figures, ``--release`` run and hand-off views passed,
-ending at 05:04 UTC.
+verdict and figure (``scripts/release.sh``). The base's steps are those of
+run r29 (``make release RELEASE_RESUME=1`` from the post-route stage on run
+r28's fill database, commit 3c6ff35; its figure step again at commit
+06a7dd7). Run r30 ran the ECO steps in the script's order, with the
+ECO's two sign-off runs side by side: the ECO flow from its touch-up on (60 min, with r29's layout and r30t's repair databases kept), the ``--record`` and ``--release`` runs (50 and 49 min), the figure scripts and the hand-off views.
 
-Against release 1.5 the RTL keeps two patches in flight on each macro's
-port 0 and frees each reread entry at its own event (design review CR-19,
-CR-20), and the post-route stage's antenna rounds use no ratio margin and
-give each clock net that a round leaves without its wire its guides from
-before the round (CR-21). In r29 the stage's one antenna round gave one
-diode to one data net, no clock net was routed again, and ``clk`` insertion
-stayed at 3.431 ns with skew 0.629 ns on sign-off's slow extraction.
+In the ECO repair the rounds without a margin gave 9 diodes, then 1, where
+r29's gave 68, then 3, and gave two leaf clock nets of the column clock
+their guides again; the repair ended at 187 cells added and moved (r29:
+248). The touch-up's first pass buffered five data nets in channels round
+the macros and left none over a limit, and the second pass wrote its input
+unchanged. Trial r30t, the same ECO repair with the touch-up's buffers
+beside their drivers, stopped at the touch-up's second pass with
+``g_lane[0].u_lane/net41590`` at 0.80 ns of slew (CR-23).
 
 .. list-table::
    :header-rows: 1
@@ -87,33 +87,37 @@ stayed at 3.431 ns with skew 0.629 ns on sign-off's slow extraction.
    * - Revision
      - ``signoff run`` (signoff 1.6d, ``--record``)
      - ``signoff run --release``
-   * - base
+   * - base (run r29)
      - SIGNOFF PASS: 29 passed
      - SIGNOFF PASS: 30 passed
-   * - ECO
+   * - ECO (run r30)
      - SIGNOFF PASS: 30 passed
      - SIGNOFF PASS: 31 passed
 
 Open items
 ----------
 
-``signoff/pending`` has no row. The two faults of release 1.5's RTL
-(design review CR-19, CR-20) are mended in this release's RTL, and the
-bench's ``workload`` (case ``patching``) and ``reread`` runs show each, in
-both revisions.
+``signoff/pending`` has no row. The RTL is release 1.6's, which mends the
+two faults of release 1.5's (design review CR-19, CR-20), and the bench's
+``workload`` (case ``patching``) and ``reread`` runs show each, in both
+revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Where it stands
-   * - Post-route stage: diodes on a clock net (design review CR-21)
-     - a clock net that the stage's antenna rounds give diodes keeps
-       them; in trial r29t eleven diodes took the latest ``clk`` sink
-       10 ps later, and the stage stops at its 5 ps bound on such a net.
-       It did not arise in r29, whose rounds put no diode on a clock net
-   * - ECO flow's antenna rounds (``eco/eco_repair.tcl``)
-     - still a ratio margin of 10% and no guides kept for clock nets
+   * - Post-route stage and ECO repair: diodes on a clock net (design
+       review CR-21)
+     - a clock net that the antenna rounds give diodes keeps them; in
+       trial r29t eleven diodes took the latest ``clk`` sink 10 ps later,
+       and the post-route stage stops at its 5 ps bound on such a net. It
+       did not arise in r29 or r30, whose rounds put no diode on a clock
+       net
+   * - Touch-up buffers (design review CR-23)
+     - a net over its slew limit gets one buffer a pass, two passes in the
+       ECO flow; a net that a buffer in a channel does not bring within
+       the limit stops the flow
 
 Design review CR-9, CR-10 (the tree itself is still balanced on placement
 parasitics; the trim corrects it after routing) and CR-13 are open, with
@@ -125,23 +129,20 @@ Mode select
 The ECO's mode select sits between the buffer banks on the column solver's
 start path. Its setup slack at the slow corner on sign-off's extraction, from
 ``eco/eco_slack.tcl``, run by hand on each revision's ``6_final.odb`` with
-its sign-off run's slow SPEF:
+its sign-off run's slow SPEF (in run r30 with ``flow/rsd_func.sdc``):
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Base, r27
-     - ECO, r27
      - Base, r29
      - ECO, r29
+     - ECO, r30
    * - From the bank mode flops
-     - 2.734 ns
-     - 2.746 ns
      - 3.898 ns
      - 3.842 ns
+     - 3.840 ns
    * - Into the bank mode flops
-     - 1.759 ns
-     - 1.551 ns
      - 1.479 ns
      - 0.800 ns
+     - 0.795 ns

@@ -5,7 +5,7 @@ RTL freeze: the RTL was frozen at commit b5267b0, and runs r06 to r10 build
 that RTL. Commit fe239de changed it for two setup misses of r10's sign-off
 report, and run r11 builds that RTL. Commit 341800c changed it for two
 faults that failing bench tests showed (design review CR-19 and CR-20), and
-runs r28 and r29 build that RTL. The die outline in the plan is
+runs r28 to r30 build that RTL. The die outline in the plan is
 fixed. A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit and its run record.
 
@@ -380,10 +380,22 @@ are estimates.
      - 67,406 (ECO 67,651)
      -
      - r29-clock-guides.rst
+   * - r30
+     - 60304c2 (ECO repair's antenna rounds without a margin, clock guides kept; touch-up buffers in channels round the macros), ECO chain on r29's base; release 1.7; trial r30t at f74ba7a: ECO touch-up stopped (net41590 at 0.80 ns)
+     - ECO revision signed off (record and release runs), hand-off views pass; base stage at 60304c2 on r29's input: database byte-identical to r29's
+     - +0.073 ns (ECO, sign-off)
+     - 0
+     - +0.051 ns at the fast corner
+     -
+     - 0 markers
+     - 67,590 (ECO)
+     -
+     - r30-eco-antenna-rounds.rst
 
 The first full sign-off run, on r09's routed database, is recorded in
 r09-signoff.rst. The sign-off runs of r10 to r15 are recorded in
 r10-repair-at-global-route.rst, r11-designed-clock-tree.rst,
 r12-post-route-repair.rst, r13-release.rst, r14-clock-repair.rst,
 r15-touch-up.rst, r16-eco-release.rst, r18-clock-tree-release.rst,
-r25-one-command-release.rst, r27-trim-release.rst and r29-clock-guides.rst.
+r25-one-command-release.rst, r27-trim-release.rst, r29-clock-guides.rst and
+r30-eco-antenna-rounds.rst.

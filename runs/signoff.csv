@@ -22,17 +22,17 @@ rsd-eco,bench_first_byte_latency_cycles,455
 rsd-eco,bench_idle_begin_ns,86344.3
 rsd-eco,bench_idle_end_ns,129013
 rsd-eco,bench_input_bytes_per_cycle,4
-rsd-eco,cell_area_um2,850255
+rsd-eco,cell_area_um2,850078
 rsd-eco,core_area_um2,6.20085e+06
 rsd-eco,die_area_um2,6.30799e+06
-rsd-eco,eco_cells_changed,184
+rsd-eco,eco_cells_changed,183
 rsd-eco,excepted_endpoints,1310
 rsd-eco,exceptions,14
-rsd-eco,hold_slack_ns,0.050941
+rsd-eco,hold_slack_ns,0.051008
 rsd-eco,max_delays_ns,13.333
 rsd-eco,period_ns,13.333
-rsd-eco,power_mw,149.964
-rsd-eco,setup_slack_ns,0.072101
+rsd-eco,power_mw,149.962
+rsd-eco,setup_slack_ns,0.072631
 rsd-eco,synth_cells,49911
 rsd-eco,timed_endpoints,54567
-rsd-eco,wire_length_um,5.49398e+06
+rsd-eco,wire_length_um,5.49407e+06

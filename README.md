@@ -22,30 +22,30 @@ the centre of the south edge (`make unit-image`).
 
 ## Status
 
-Release 1.6 (`doc/release.rst`) is built by run r29
-(`runs/r29-clock-guides.rst`): `make release RELEASE_RESUME=1` in run r28's
-clone and build folder, moved to commit 3c6ff35, which restarted from the
-post-route stage on r28's fill database (RTL of 341800c). Its RTL mends the
-two faults of release 1.5 (design review CR-19 and CR-20), and commit
-3c6ff35 keeps the clock nets on their layers through the post-route stage's
-antenna rounds (CR-21), where run r28 had stopped. Both revisions, the
-ECO revision made again on the new base, give SIGNOFF PASS with `--record`
-and `--release`, and their hand-off views pass their checks.
+Release 1.7 (`doc/release.rst`) holds the base of run r29
+(`runs/r29-clock-guides.rst`, signed off for release 1.6) and the ECO
+revision of run r30 (`runs/r30-eco-antenna-rounds.rst`), made again on that
+base at commit 60304c2: the ECO repair's antenna rounds now keep the clock
+nets on their layers, as the post-route stage's do (design review CR-21),
+and the touch-up buffers a net that crosses a macro in a channel round it
+(CR-23). The base's post-route stage at 60304c2 on r29's input wrote a
+database byte-identical to r29's. Both revisions give SIGNOFF PASS with
+`--record` and `--release`, and their hand-off views pass their checks.
 
-| Target | Limit | Base, r29 | ECO, r29 |
+| Target | Limit | Base, r29 | ECO, r30 |
 |---|---|---|---|
 | Input throughput, bench `workload` | 4.0 bytes/cycle | 4.000 | 4.000 |
 | First byte after last input | 2,000 cycles | 455 | 455 |
-| Setup slack, slow corner, sign-off extraction | 0 | +0.090 ns | +0.072 ns |
+| Setup slack, slow corner, sign-off extraction | 0 | +0.090 ns | +0.073 ns |
 | Hold slack, fast corner | 0 | +0.051 ns | +0.051 ns |
 | Slew and capacitance over the limits | 0 pins | 0 | 0 |
-| Clock pin slew at typical | 150 ps | 125.42 ps | 125.44 ps |
+| Clock pin slew at typical | 150 ps | 125.42 ps | 125.45 ps |
 | Port skew of `clk`, slow corner | 0.5 ns | 0.324 ns | 0.325 ns |
 | Clock insertion of `clk`, slow corner (`make clock-tree` on sign-off's extraction) | 3.5 ns | 3.431 ns | 3.431 ns |
 | Clock skew of `clk`, same | 0.7 ns | 0.629 ns | 0.629 ns |
 | Die area | 6.31 mm2 | 6.308 mm2 | 6.308 mm2 (outline frozen) |
-| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 | 67,406 | 67,651 |
-| ECO cells added plus moved (sign-off's count of changed cells) | 300 | | 184 |
+| Cells, final (taps, fill, decap excluded) | at most 72,000; planned about 57,500 | 67,406 | 67,590 |
+| ECO cells added plus moved (sign-off's count of changed cells) | 300 | | 183 |
 | Utilization after routing | 70% | 50.38% | 50.42% |
 | Idle standard-cell power against full load | 15% | 5.5% (estimate) | 5.5% (estimate) |
 | Scan chains, flush | 8 on clk and 1 on pclk pass | pass (1,184 to 1,185 flops a core chain) | pass (1,184 to 1,193) |
@@ -53,14 +53,15 @@ and `--release`, and their hand-off views pass their checks.
 | DRC, LVS | none | 0 markers, clean | 0 markers, clean |
 | Static IR drop | 3% per rail | 0.040% (estimate: typical-only SRAM model) | 0.040% (estimate) |
 
-Every figure comes from run r29, whose sign-off runs used signoff 1.6d at
-4 jobs; the bench figures are the sign-off bench's, with the patching case
-behind the workload. The figure scripts ran in the release script's steps,
-but for the base's, which stopped at the idle power script (it did not
-read the bench's new workload output) and were run again at commit 06a7dd7.
-Power, IR drop and SRAM timing rest on the SRAM's typical-only model and are
-estimates. CI (`bash .ci/run`) passed, 14 steps, in 2,204 s on a clean
-clone of commit 3c6ff35 with an empty HOME, beside run r29.
+The base's figures come from run r29 (its figure scripts at commit
+06a7dd7) and the ECO revision's from run r30 (commit 60304c2); their
+sign-off runs used signoff 1.6d at 4 jobs, and the bench figures are the
+sign-off bench's, with the patching case behind the workload. Power, IR drop
+and SRAM timing rest on the SRAM's typical-only model and are estimates.
+CI (`bash .ci/run`) passed, 14 steps, in 1,716 s on a clean clone of
+commit 65653d7 with an empty HOME; the later commits up to 60304c2 change
+the ECO repair, the post-route stage's buffering procedure and documents,
+which CI does not run.
 
 The RTL keeps two patches in flight on each macro's port 0, so that six row
 patches in every row fit beside the previous SDS's column patches at the
@@ -76,10 +77,11 @@ own metal island; only pins that the stage's input holds over their ratio
 are resized (design review CR-16, CR-17). A clock net that the stage's
 antenna rounds give diodes keeps them, and in trial r29t eleven such diodes
 still took the latest `clk` sink 10 ps later, so such a net stops the stage
-at its 5 ps bound (CR-21); the ECO flow's own antenna rounds
-(`eco/eco_repair.tcl`) still use a ratio margin of 10% and do not keep the
-clock nets' guides. The stage fails if five rounds leave any net over its
-ratio, and its own checks look for no open net (sign-off's do). The flow's
+at its 5 ps bound (CR-21). A data net over its slew limit gets one buffer
+a touch-up pass, so a net that a buffer in a channel does not bring within
+the limit stops the flow (CR-23). The post-route stage fails if five
+antenna rounds leave any net over its ratio, and its own checks look for no
+open net (sign-off's do). The flow's
 global-route repair compares port registers with the mean of the port
 registers alone, not of all registers as sign-off does; the post-route
 stage corrects the port skew on the extraction instead.
