@@ -5,23 +5,23 @@ Release 1.7 of ``rsd`` holds the base of release 1.6, built by run r29
 (``runs/r29-clock-guides.rst``), and an ECO revision made again on that base
 by run r30 (``runs/r30-eco-antenna-rounds.rst``). Run r30 is the ECO chain
 of the release script in r29's clone and build folder, at commit 60304c2,
-with r29's ECO layout database kept. Commit f74ba7a takes the post-route
-stage's antenna rounds into the ECO repair (no ratio margin, clock nets
-keep their guides; design review CR-21), and commit 60304c2 puts a touch-up
-buffer on a net that crosses a macro into a channel round it rather than
-beside its driver (CR-23). The base is r29's database: its flow up to the
-fill is that of commit 341800c with the post-route stage of 3c6ff35, and
-the base's post-route stage at commit 60304c2 on r29's input repeated
-r29's stage (its database is byte-identical to r29's). The release holds both revisions of the
-block: the base, for current customers, and the ECO revision for the drive
-customer (interface specification, ECO revision). Both revisions are
-signed off: ``signoff run`` gives SIGNOFF PASS on each with ``--record``
-and with ``--release`` (the base's runs are r29's), and every target of
-the specification is met in both. This file gives what the release
-contains, how it was built and judged, and every item still open with its
-best figure. Releases 1.0 to 1.6 (runs r13, r14, r15, r16, r18, r27 and
-r29) are described in the same file at their commits; release 1.6 is
-described at commit b826ab1.
+with r29's ECO layout database and trial r30t's ECO repair database kept.
+Commit f74ba7a takes the post-route stage's antenna rounds into the ECO
+repair (no ratio margin, clock nets keep their guides; design review CR-21),
+and commit 60304c2 puts a touch-up buffer on a net that crosses a macro into
+a channel round it rather than beside its driver (CR-23). The base is r29's
+database: its flow up to the fill is that of commit 341800c with the
+post-route stage of 3c6ff35, and the base's post-route stage at commit
+60304c2 on r29's input repeated r29's stage (its database is byte-identical
+to r29's). The release holds both revisions of the block: the base, for
+current customers, and the ECO revision for the drive customer (interface
+specification, ECO revision). Both revisions are signed off: ``signoff run``
+gives SIGNOFF PASS on each with ``--record`` and with ``--release`` (the
+base's runs are r29's), and every target of the specification is met in
+both. This file gives what the release contains, how it was built and
+judged, and every item still open with its best figure. Releases 1.0 to 1.6
+(runs r13, r14, r15, r16, r18, r27 and r29) are described in the same file
+at their commits; release 1.6 is described at commit b826ab1.
 
 Contents
 --------

@@ -4,8 +4,8 @@ r30: the ECO repair's antenna rounds without a margin, and the touch-up's buffer
 Run r30 is the ECO chain of ``scripts/release.sh`` (``make eco-flow``, the
 ECO revision's ``signoff run --record``, figure scripts, ``--release`` run
 with its own ``--out`` and hand-off views) on run r29's base, in r29's
-clone and build folder. The clone was laid again at ``/work/r28`` from
-this repository, at commit f74ba7a, then 60304c2. Trial r30t is its first
+clone and build folder; the clone was laid again from this repository at
+its old path, at commit f74ba7a, then 60304c2. Trial r30t is its first
 chain, which stopped at the ECO touch-up. Beside it, the base's post-route
 stage ran at commit 60304c2 on r29's input, in a work folder of its own.
 
