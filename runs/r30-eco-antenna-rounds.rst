@@ -135,4 +135,6 @@ CI
 --
 
 ``bash .ci/run`` on a clean clone of commit 65653d7 with an empty HOME,
-beside trial r30t: 14 passed in 1,716 s.
+beside trial r30t: 14 passed in 1,716 s; on a clean clone of commit
+f1f6661 (the merge of f74ba7a and 60304c2), after the ECO sign-off runs:
+14 passed in 1,731 s.

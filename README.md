@@ -58,10 +58,8 @@ The base's figures come from run r29 (its figure scripts at commit
 sign-off runs used signoff 1.6d at 4 jobs, and the bench figures are the
 sign-off bench's, with the patching case behind the workload. Power, IR drop
 and SRAM timing rest on the SRAM's typical-only model and are estimates.
-CI (`bash .ci/run`) passed, 14 steps, in 1,716 s on a clean clone of
-commit 65653d7 with an empty HOME; the later commits up to 60304c2 change
-the ECO repair, the post-route stage's buffering procedure and documents,
-which CI does not run.
+CI (`bash .ci/run`) passed, 14 steps, in 1,731 s on a clean clone of
+commit f1f6661 (the code of release 1.7) with an empty HOME.
 
 The RTL keeps two patches in flight on each macro's port 0, so that six row
 patches in every row fit beside the previous SDS's column patches at the
